@@ -1,0 +1,185 @@
+Jena-TSC interface
+==================
+
+This is what is seen at the ports and registers of ``tsc``. A testbench is
+written from it alone. Times are at the port pins, and cycles are core clock
+cycles unless an AHB clock is named.
+
+Ports
+-----
+
+=====================  =====  =====  ===========  =================================================
+port                   dir    side   clock        use
+=====================  =====  =====  ===========  =================================================
+``clk_a``              in     west                converter clock, 1.0 GHz, mode A
+``clk_b``              in     west                second converter clock, 750 MHz, mode B
+``core_rst_n``         in     west   async        core reset, active low
+``adc_valid``          in     west   core         group valid
+``adc_data[47:0]``     in     west   core         four 12-bit samples, two's complement, lane k in bits 12k+11 to 12k, lane 0 the oldest
+``scan_clk``           in     west                scan shift clock, 100 MHz
+``scan_mode``          in     west   static       selects ``scan_clk`` for both clock domains
+``scan_en``            in     west   scan_clk     shift enable
+``scan_in[7:0]``       in     west   scan_clk     chain inputs
+``dout_valid``         out    east   core         corrected group valid
+``dout_data[63:0]``    out    east   core         four 16-bit corrected samples, lane k in bits 16k+15 to 16k
+``scan_out[7:0]``      out    east   scan_clk     chain outputs, low until scan insertion
+``hclk``               in     north               AHB clock, 400 MHz
+``hresetn``            in     north  async        AHB reset, active low
+``hsel``               in     north  hclk         AHB-Lite slave select
+``haddr[13:0]``        in     north  hclk         byte address
+``htrans[1:0]``        in     north  hclk         transfer type
+``hwrite``             in     north  hclk         write
+``hsize[2:0]``         in     north  hclk         transfer size, only word (2) is accepted
+``hwdata[31:0]``       in     north  hclk         write data
+``hready``             in     north  hclk         previous transfer complete
+``hreadyout``          out    north  hclk         this slave ready
+``hresp``              out    north  hclk         ERROR when high
+``hrdata[31:0]``       out    north  hclk         read data
+``irq``                out    north  hclk         interrupt, active high, level
+=====================  =====  =====  ===========  =================================================
+
+The core clock is ``clk_a`` in mode A and ``clk_b`` in mode B. The converter
+launches each group on the clock of the current mode, and the DDC captures
+``dout_*`` on the same clock.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Minimum
+delays are zero.
+
+==============================  ==========  ===========  ==========  ============
+ports                           clock       mode         input ns    output ns
+==============================  ==========  ===========  ==========  ============
+``adc_valid``, ``adc_data``     ``clk_a``   ``func_a``   0.45
+``adc_valid``, ``adc_data``     ``clk_b``   ``func_b``   0.60
+``dout_valid``, ``dout_data``   ``clk_a``   ``func_a``               0.40
+``dout_valid``, ``dout_data``   ``clk_b``   ``func_b``               0.53
+AHB inputs                      ``hclk``    both         1.25
+AHB outputs and ``irq``         ``hclk``    both                     1.00
+``scan_in``, ``scan_en``        scan_clk    ``shift``    2.0
+``scan_out``                    scan_clk    ``shift``                2.0
+==============================  ==========  ===========  ==========  ============
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+4 fF. ``scan_mode`` is static and takes no budget.
+
+Sample stream
+-------------
+
+A group is taken at a rising edge of the core clock when ``adc_valid`` is
+high. Corrected group g leaves on ``dout_data`` with ``dout_valid`` high a
+fixed number of cycles later, the same in both modes. The testbench measures
+it from the cycle in which it drives a group to the cycle in which it samples
+that group's result. Its value is the ``LATENCY`` of ``tsc_coeff_pkg``, and
+it is at most 13.
+
+``dout_valid`` is high for group g only if g and every group in its filter
+span were valid, and ``output_enable`` was high (the rate switch clears it).
+``dout_data`` is zero whenever ``dout_valid`` is low. With every weight zero
+(all skew values zero), ``dout_data`` lane k equals ``adc_data`` lane k of
+the same group times 16.
+
+Registers
+---------
+
+Word accesses only (``hsize`` = 2). An access with another size, to an
+address that is not in the table, or to a core register while the core is in
+reset, gets a two-cycle ERROR response. Writes to read-only fields are
+ignored. Reset values are given after the field. Registers marked AHB live in
+the AHB domain; every other register lives in the core domain and is reached
+through the crossing, which adds wait states.
+
+=========  ==================  ======  ============================================================
+address    name                access  fields
+=========  ==================  ======  ============================================================
+0x0000     ``ID``              RO AHB  0x54534301
+0x0004     ``CORE_STATE``      RO AHB  bit 0: the core is in reset
+0x0010     ``CTRL``            RW      bit 0 ``LOOP_EN`` (0); bit 1 ``CAPTURE_RAW`` (0); bit 2 ``REF_MANUAL`` (0); bit 3 ``HOLD`` (0)
+0x0014     ``RATE``            RW      bit 0 ``RATE_B`` requested (0); bit 1 rate in use, RO; bit 2 switch in progress, RO
+0x0018     ``BLOCKS``          RW      bits 6:0: blocks per estimate, 1 to 64 (4); 0 reads as written and acts as 1
+0x001C     ``GAIN``            RW      bits 2:0: loop gain, mu = 2^-(GAIN+1) (2)
+0x0020     ``REF_BIN``         RW      bits 8:0: reference bin used when ``REF_MANUAL`` is set (0)
+0x0024     ``MARGIN``          RW      bits 4:0: the reference bin must exceed the set's mean power by 2^MARGIN (10)
+0x0030     ``STATUS``          RO      bit 0 rate in use; bit 1 switch in progress; bit 2 chain busy; bit 3 weights loaded since the last switch; bits 15:8 estimates made, modulo 256
+0x0034     ``IRQ_STATUS``      W1C     bit 0 ``SET_DONE``; bit 1 ``LOAD_DONE``; bit 2 ``SWITCH_DONE``; bit 3 ``INTERRUPTED``; bit 4 ``REF_LOST``
+0x0038     ``IRQ_ENABLE``      RW      same bits as ``IRQ_STATUS`` (0)
+0x003C     ``REF_USED``        RO      bits 8:0 reference bin of the last estimate; bit 31 it was accepted
+0x0040     ``SKEW_A0`` to 3    RW      bits 15:0 skew of channel k in mode A, signed, LSB 2^-20 sample (0), at 0x40 + 4k
+0x0050     ``SKEW_B0`` to 3    RW      bits 15:0 skew of channel k in mode B, at 0x50 + 4k
+0x0060     ``WEIGHT`` t,k      RO      bits 15:0 weight in force for term t and channel k, at 0x60 + 16t + 4k
+0x00A0     ``TONE_BIN0`` to 7  RO      bits 8:0 bin of list entry i, at 0xA0 + 8i; entry 0 is the strongest
+0x00A4     ``TONE_POW0`` to 7  RO      bits 31:0 power of list entry i, at 0xA4 + 8i
+0x1000     ``TWIDDLE``         RW      256 words at 0x1000 + 4i: bits 15:0 cos(2 pi i / 1024), bits 31:16 sin(2 pi i / 1024), signed, LSB 2^-15
+0x2000     ``AVG_POW``         RO      512 words at 0x2000 + 4j: accumulated power of bin j
+0x2800     ``AVG_EVEN``        RO      256 pairs at 0x2800 + 8m: real, then imaginary part of tone-referenced bin 2m
+0x3000     ``AVG_ODD``         RO      256 pairs at 0x3000 + 8m: the same for bin 2m+1
+=========  ==================  ======  ============================================================
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``.
+
+Writing ``RATE_B`` starts a rate switch when it differs from the rate in use.
+Writing a skew register of the mode in use loads new weights at the next
+capture block boundary, or at once when ``LOOP_EN`` is clear. The twiddle
+table must be written while ``LOOP_EN`` is clear, before the loop is
+enabled.
+
+Rate switch
+-----------
+
+When ``RATE_B`` differs from the rate in use, the block does the following.
+
+1. ``dout_valid`` falls at the next edge, and every block in flight in the
+   background chain, and any pending weight load, is discarded. If anything
+   was discarded, ``INTERRUPTED`` is set.
+2. The core clock stops low while the old source is closed, then restarts
+   from the new source. No high or low phase of the core clock is shorter
+   than 500 ps.
+3. Once the new source is in use, the weights of the new mode's skew bank
+   are loaded, the window is flushed, and ``SWITCH_DONE`` is set.
+4. Output resumes with the first group whose filter span holds only groups
+   taken on the new clock. ``dout_valid`` rises within 64 cycles of the
+   first edge of the new clock, given valid groups from that edge on.
+
+The converter and the DDC are told of the switch by software, which writes
+``RATE_B`` after it has moved the converter's output to the new clock. Groups
+taken in the first 8 cycles after the new source is in use are discarded, to
+let the converter settle.
+
+Resets
+------
+
+While the core is in reset, ``adc_valid`` is ignored, ``dout_valid`` and
+``dout_data`` are low, ``irq`` falls within four AHB clocks, and an AHB access
+to a core register gets ERROR. ``ID`` and ``CORE_STATE`` still answer.
+
+A reset of the AHB domain alone changes nothing in the core: the rate, the
+skew banks, the weights and the sample stream go on. A core access that was in
+flight when ``hresetn`` fell completes in the core, and its response is
+dropped. An AHB read in the first cycle after ``hresetn`` rises is served
+normally.
+
+A reset of the core alone brings the core back to mode A with every register
+at its reset value. The twiddle table keeps its content, because SRAMs have
+no reset.
+
+Collisions
+----------
+
+======================================================  ==================================================
+case                                                    outcome
+======================================================  ==================================================
+AHB write to a skew register in the cycle the loop      the AHB write wins; the loop's update of that
+updates the same register                               channel is dropped
+AHB write to a skew register while a load is pending    the load takes the bank as it is at the block
+                                                        boundary, with the write in it
+AHB read of an averager SRAM while the averager is in   the read waits until the pass ends, then returns
+a pass                                                  the word as the pass left it
+AHB access to ``TWIDDLE`` while ``LOOP_EN`` is set      ERROR, and a write is not done
+``RATE_B`` written during a switch                      kept; when the switch ends, a second switch starts
+                                                        if it differs from the rate then in use
+clearing ``LOOP_EN`` while the chain is busy            the chain stops at once; the blocks in flight
+                                                        are discarded without ``INTERRUPTED``
+two AHB accesses back to back                           served in order; the second waits for the first
+======================================================  ==================================================
