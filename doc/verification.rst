@@ -1,0 +1,231 @@
+Jena-TSC verification
+=====================
+
+The top level ``tsc`` is verified by the self-checking sign-off testbench and
+by two simulations of our own, which check what the sign-off bench may not
+look at: the core clock at the output of the glitch-free mux during rate
+switches and core resets, and the unknown states after power-up in a
+four-state simulator. Both scripts build the design from ``design.json``
+when it exists, else from ``rtl/`` with ``tsc_pkg`` and ``tsc_coeff_pkg``
+first, add the cell and SRAM models in ``tb/models/``, print one PASS or FAIL
+line with their figures, and exit with a non-zero code on any failure, a
+missing tool, a compile error or a time-out.
+
+Sign-off testbench
+------------------
+
+The testbench in ``tb/`` is written from the interface specification and
+is run by the sign-off command on the RTL, on the netlists and under
+mutants. It sees the block only at its ports. Its runs and what each of them
+covers are listed with the sign-off configuration.
+
+Rate-switch simulation
+----------------------
+
+``scripts/run_switch_sim`` builds ``tests/switch/tsc_switch_tb.sv`` with the
+whole design in Verilator (``--binary --timing``, timescale 1 ns / 1 fs) and
+runs it twelve times. The clocks are ``clk_a`` at 1000 ps, ``clk_b`` at
+1333.3 ps and ``hclk`` at 2.5 ns. ``clk_b`` starts 0, 113, 229, 337, 451,
+563, 677, 787, 901, 1013, 1129 or 1241 ps after ``clk_a``, and since 1333.3
+ps is not exactly four thirds of 1000 ps, the phase between the two also
+drifts by about 0.03 ps a ``clk_b`` cycle within each run.
+
+The testbench acts like the converter and like software. A tone at bin 100
+of 1024, 1600 LSB in amplitude, is driven as a valid group every cycle on the
+clock of the current mode, 200 ps after its rising edge. After boot the
+twiddle table is written, the skew banks hold (4000, -3000, 2000, -1000) in
+mode A and (-2500, 3500, -1500, 500) in mode B, ``BLOCKS`` is 1, and the loop
+runs with ``REF_MANUAL`` on bin 100. A switch moves the converter to the new
+clock first and then writes ``RATE_B`` over AHB, in the order given in the
+interface specification, section Rate switch.
+
+Each run makes these switches:
+
+==================  ========================================================================
+switch              placed
+==================  ========================================================================
+capture             while the first block of a set is captured and the FFT is idle
+fft                 while the FFT runs its passes
+averager            while the averager streams its pass over the bins
+search              while the spur search builds the list
+estimator           while the skew estimator works on a finished list
+load                while new weights wait for the next block boundary
+idle                with ``LOOP_EN`` clear, where ``INTERRUPTED`` must stay clear
+before-reset        with ``LOOP_EN`` clear, into mode B before each core reset below
+==================  ========================================================================
+
+The six stage cases are made in both directions in the runs at 0, 451 and
+901 ps, and the idle case in both directions in every run. Every run then
+asserts ``core_rst_n`` in mode B twelve times, at twelfths of a ``clk_b``
+period after its rising edge, for 10.67 ns (eight ``clk_b`` cycles, the
+specification's shortest reset), and after the first of them reads the
+whole twiddle table back.
+
+The testbench probes the design by hierarchy and checks:
+
+* every high and low phase of ``u_clock_mux/core_clk``, the net after the OR
+  and the scan mux, against 500 ps with ``$realtime``, over the whole run,
+  and that ``gated_a`` and ``gated_b`` are never high together,
+* that the output drops at most two edges after ``RATE_B`` lands, that
+  ``dout_data`` is zero while ``dout_valid`` is low, and that ``dout_valid`` rises within
+  64 cycles, counted from the first rising edge of the new source at the mux
+  output to the edge at which the DDC first samples it high, then stays high,
+* that every valid output group is within 512 LSB of 16 times the group
+  that the input registers took ``LATENCY`` edges before, which catches a
+  lost or repeated group across the switch,
+* that the unit of the case was busy when ``chain_abort`` came, that
+  ``INTERRUPTED`` and ``SWITCH_DONE`` are set (``INTERRUPTED`` clear for the
+  idle cases), that ``irq`` rises and that ``RATE`` reads the new rate,
+* that no unit holds a block or a pending load once the new source runs,
+  that the weights loaded after the switch are those computed from the new
+  mode's bank by the formula of the loop filter, and that neither bank nor
+  the weights change again until the first set captured in the new mode ends
+  (``set_done``, tagged with the new mode),
+* after each core reset, that the mux is back on ``clk_a``, ``RATE`` reads
+  zero, and the twiddle table has kept its content.
+
+The cell models are the function-only models in ``tb/models/``. They were
+compared with the kit's RVT Verilog models of ICGx1, OR2x2 and AO22x2 over
+20,000 random input steps in Icarus, without a mismatch.
+
+Running it
+~~~~~~~~~~
+
+.. code-block:: sh
+
+   scripts/run_switch_sim                     # the check
+   scripts/run_switch_sim --glitch            # must fail
+   scripts/run_switch_sim --min-phase-ps 700  # must fail
+
+Logs go to ``build/switch/``. The Verilator build is skipped when the
+binary is newer than every source. ``--glitch`` forces the core clock high
+for 150 ps while it is stopped in the first switch of every run, and
+``--min-phase-ps`` raises the phase limit.
+
+Last results
+~~~~~~~~~~~~
+
+Run on commit a8c4fbb with the correction path (``tsc_coeff_pkg``,
+``tsc_correction``, ``tsc_input``, ``tsc_window``, ``tsc_filter_lane``,
+``tsc_weight_calc``, ``tsc_weight_mult``, ``tsc_output``) still uncommitted
+in the working tree. The result line was::
+
+   SWITCH SIM PASS: 204 switches and 144 core resets in mode B at 12 clock
+   offsets; shortest phase A>B 500.0 ps, B>A 500.0 ps, across resets 500.0 ps,
+   whole run 500.0 ps (limit 500.0 ps); resume at most 26 cycles (limit 64)
+
+==============  =========  ====  ===========  =========  ===========  ======
+case            direction  runs  INTERRUPTED  stop ns    shortest ps  resume
+==============  =========  ====  ===========  =========  ===========  ======
+capture         A to B     3     3            3.00-3.90  500.0        26
+capture         B to A     3     3            2.00-2.89  500.0        26
+fft             A to B     3     3            3.11-3.99  500.0        26
+fft             B to A     3     3            2.02-2.90  500.0        26
+averager        A to B     3     3            2.71-3.61  500.0        26
+averager        B to A     3     3            2.41-2.64  500.0        26
+search          A to B     3     3            2.75-3.65  500.0        26
+search          B to A     3     3            2.29-2.72  500.0        26
+estimator       A to B     3     3            2.75-3.87  500.0        26
+estimator       B to A     3     3            2.30-2.74  500.0        26
+load            A to B     3     3            3.30-3.73  500.0        26
+load            B to A     3     3            2.09-3.00  500.0        26
+idle            A to B     12    0            2.67-3.89  500.0        26
+idle            B to A     12    0            2.11-2.78  500.0        26
+before-reset    A to B     144   0            2.67-4.00  500.0        26
+==============  =========  ====  ===========  =========  ===========  ======
+
+The stop is the time from the last rising edge of the old source to the
+first of the new one at the mux output, and the shortest phase is taken from
+just before the write of ``RATE_B`` to the end of the case's checks. The
+shortest phase is always a whole half period of ``clk_a``, so the switch
+itself never shortened a phase, and the 144 core resets in mode B left no phase below
+500 ps either. Output resumed 26 cycles after the first new edge in every
+case, which is the 11 edges of flush and settling after the new source
+opens, ``LATENCY`` (12), and the three groups that follow the first new
+group in its filter span. In the three stage runs,
+the hold of bank and weights ended at a finished set in 18 of the 36
+switches and at the next switch in the rest, and no change was seen.
+
+Both failure runs exited with code 1. ``--glitch`` reported a 300 ps low
+phase followed by a 150 ps high phase at the mux output in every run, and
+``--min-phase-ps 700`` reported the 500 ps phases of ``clk_a`` from the
+start of every run.
+
+The script took 5 min 6 s, of which the Verilator build took about 4 min
+and the twelve runs, two at a time, about 70 s.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/run_reset_sim`` compiles ``tests/switch/tsc_reset_tb.sv`` with the
+whole design in Icarus (``iverilog -g2012``) and runs it in ``vvp``. Every
+flip-flop, latch and SRAM word of the design starts unknown, and every input of
+``tsc`` is at a defined level from time zero with all four clocks running.
+``core_rst_n`` and ``hresetn`` are held low for 10.67 ns from power-up and
+released together. The run then reads ``ID``, ``CORE_STATE`` until the core
+is out of reset, ``STATUS`` and ``RATE``, enables the interrupts, switches
+to mode B and back with valid groups flowing, and ends at about 580 ns.
+
+From the release of the resets on, 0.01 ns after every edge of ``clk_a``,
+``clk_b`` and ``hclk`` and at every change of an output, the bench checks
+that these are 0 or 1:
+
+* every output of ``tsc``: ``dout_valid``, ``dout_data``, ``hreadyout``,
+  ``hresp``, ``hrdata``, ``irq`` and ``scan_out``,
+* the clock mux: ``open_a``, ``open_b``, ``gated_a``, ``gated_b``,
+  ``source_clk``, ``core_clk`` and ``ahb_clk``,
+* the resets ``rst``, ``rst_a``, ``rst_b`` and ``ahb_core_rst``,
+* the switch control: its state, ``select_b``, ``mode``, ``switching``,
+  ``output_enable``, ``flush``, ``chain_abort``, ``bank_load`` and
+  ``switch_done``,
+* the settings ``rate_b``, ``loop_enable`` and ``capture_raw``, the
+  interrupt status, ``core_irq``, ``chain_busy``, ``weight_load`` and the
+  weights in force,
+* the AHB slave state and the crossing handshake (``cdc_idle``, ``reg_req``,
+  ``reg_ack``), and the chain events ``block_ready``, ``fft_done``,
+  ``set_done``, ``estimate_valid`` and ``corr_valid``.
+
+It also checks that each switch completed and that corrected output flows
+at the end.
+
+.. code-block:: sh
+
+   scripts/run_reset_sim             # the check
+   scripts/run_reset_sim --early     # must fail: judged from time zero
+   scripts/run_reset_sim --force-x   # must fail: dout_valid forced unknown for 3 ns
+
+Last results
+~~~~~~~~~~~~
+
+On commit a8c4fbb with the same working tree the script fails, because
+Icarus 13 cannot build the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - construct
+     - what Icarus 13 does
+   * - the 24 unpacked array localparams of ``tsc_coeff_pkg``, used outside it as ``SYMMETRY[t]``, ``Z_BITS[0]``, ``Z_BITS[TERM]``, ``WEIGHT_DROP[TERM]`` and ``BAND_PERCENT[TERMS-2]``
+     - ``sorry: unpacked array parameters are not supported yet``
+   * - ``tsc_window``: ``groups[0]``, ``groups[1]``, ``valid[0]`` and ``valid[1]`` assigned continuously, the rest of each vector in ``always_ff``
+     - ``Cannot perform procedural assignment to part select ... because it is also continuously assigned``
+   * - ``tsc_output``: ``products[k][t]``, two loop indices into a packed port
+     - ``A reference to a net or variable (`k') is not allowed in a constant expression``, then iverilog crashes
+   * - ``tsc_filter_lane``: ``assign tree[0][ROWS-1] = SB'(sum_constant(s))``
+     - compiles, but ``vvp`` crashes with a segmentation fault before time zero
+
+A packed array parameter is not supported either, so the package needs
+functions or flat vectors. The last three were found on a scratch copy of
+the RTL in which the constructs above each of them had been rewritten by
+hand, keeping their function. On that copy, with all four rewritten (the
+last by holding ``sum_constant(s)`` in a ``localparam``), the bench
+passed::
+
+   RESET SIM PASS: 44 outputs and controls judged 2922 times from 10.666 ns
+   to 579.500 ns, after a 10.666 ns reset from power-up
+
+and on the same copy ``--early`` failed on unknown outputs and controls at
+0 ns, and ``--force-x`` failed on ``dout_valid`` unknown at 174.5 ns, both
+with exit code 1. That is not a result for the RTL itself: the reset
+simulation stands as failed until the RTL builds in Icarus as it is.
