@@ -10,7 +10,7 @@ import numpy as np
 from tsc_model import fft, filter, loop, weights
 
 PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "tsc_pkg.sv")
-TERMS = filter.load_package(PACKAGE)["TERMS"]
+TERMS = filter.load_package(PACKAGE)[0]["TERMS"]
 N = 1024
 GROUPS = N // 4
 FULL_SCALE = 2047.0

@@ -63,7 +63,7 @@ module tsc_averager
   localparam logic [1:0] REF_VALID = 2'd2;
 
   // a reference above the correction filter's band would drive the skew the wrong way
-  localparam int REF_LIMIT = tsc_coeff_pkg::BAND_PERCENT[TERMS-2] * 512 / 100;
+  localparam int REF_LIMIT = tsc_coeff_pkg::band_percent(TERMS) * 512 / 100;
 
   // pass schedule: bin k is issued at step 1+k and its contribution sits in stage D at step FIRST_SUM+k
   localparam int FIRST_SUM = BIN_READ_LATENCY + 5;

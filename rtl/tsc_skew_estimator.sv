@@ -52,7 +52,7 @@ module tsc_skew_estimator
   localparam logic [14:0] TWO_PI_Q12 = 15'd25736;
 
   // a reference above the correction filter's band would drive the skew the wrong way
-  localparam int REF_LIMIT = tsc_coeff_pkg::BAND_PERCENT[TERMS-2] * 512 / 100;
+  localparam int REF_LIMIT = tsc_coeff_pkg::band_percent(TERMS) * 512 / 100;
 
   typedef enum logic [3:0] {
     IDLE,

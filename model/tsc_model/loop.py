@@ -53,7 +53,8 @@ def in_guard(bin_index):
 
 def reference_limit(terms):
     """Highest reference bin: the correction filter's band, as a share of bin 512."""
-    band_percent = filter.load_package()["BAND_PERCENT"][terms - 2]
+    entries, default = filter.load_package()[1]["band_percent"]
+    band_percent = entries.get(terms - 2, default)
     return band_percent * BINS // 100
 
 
