@@ -24,7 +24,6 @@ module tsc_filter_lane
   localparam int U_PAIR = UB + 1;
   localparam int WIDE = ((U_PAIR > X_PAIR) ? U_PAIR : X_PAIR) + 1;
   localparam int MAX_TAPS = (X_TAPS > HALFBAND_TAPS) ? X_TAPS : HALFBAND_TAPS;
-  localparam int MAX_ROWS = (MAX_TAPS + U_TAPS) * MAX_DIGITS + 1;
 
   // sums: 0 is the half-band stage, t + 1 is term t
   localparam int SUMS = TERMS + 1;
@@ -267,36 +266,58 @@ module tsc_filter_lane
       localparam int COUNT0 = (part == 0) ? HALF : ROWS - HALF;
       localparam int LEVELS = tree_levels(COUNT0);
 
-      logic [SB-1:0] tree [LEVELS+1][MAX_ROWS];
+      logic [SB-1:0] leaves [(COUNT0 > 2) ? COUNT0 : 2];
+      logic [SB-1:0] vector [2];
 
       // an empty part (a sum with a single row) feeds zeros
       if (COUNT0 == 0) begin : g_empty
-        assign tree[0][0] = '0;
-        assign tree[0][1] = '0;
+        assign leaves[0] = '0;
+        assign leaves[1] = '0;
       end
 
       for (genvar r = 0; r < COUNT0; r++) begin : g_leaf
-        assign tree[0][r] = rows[FIRST+r];
+        assign leaves[r] = rows[FIRST+r];
       end
 
       if (COUNT0 == 1) begin : g_single
-        assign tree[0][1] = '0;
+        assign leaves[1] = '0;
       end
 
+      // Every level holds its own arrays, so the simulator sees no level
+      // feeding back into the array it came from.
       for (genvar l = 0; l < LEVELS; l++) begin : g_level
         localparam int COUNT = tree_count(COUNT0, l);
         localparam int GROUPS = COUNT / 3;
 
+        logic [SB-1:0] operands [COUNT];
+        logic [SB-1:0] results [tree_count(COUNT0, l + 1)];
+
+        for (genvar r = 0; r < COUNT; r++) begin : g_operand
+          if (l == 0) begin : g_first
+            assign operands[r] = leaves[r];
+          end else begin : g_inner
+            assign operands[r] = g_level[l-1].results[r];
+          end
+        end
+
         for (genvar g = 0; g < GROUPS; g++) begin : g_compress
-          assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-          assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1])
-                                   | (tree[l][3*g] & tree[l][3*g+2])
-                                   | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
+          assign results[2*g] = operands[3*g] ^ operands[3*g+1] ^ operands[3*g+2];
+          assign results[2*g+1] = ((operands[3*g] & operands[3*g+1])
+                                 | (operands[3*g] & operands[3*g+2])
+                                 | (operands[3*g+1] & operands[3*g+2])) << 1;
         end
 
         for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-          assign tree[l+1][2*GROUPS+r-3*GROUPS] = tree[l][r];
+          assign results[2*GROUPS+r-3*GROUPS] = operands[r];
         end
+      end
+
+      if (LEVELS == 0) begin : g_direct
+        assign vector[0] = leaves[0];
+        assign vector[1] = leaves[1];
+      end else begin : g_reduced
+        assign vector[0] = g_level[LEVELS-1].results[0];
+        assign vector[1] = g_level[LEVELS-1].results[1];
       end
 
       always_ff @(posedge clk) begin
@@ -304,8 +325,8 @@ module tsc_filter_lane
           vector_q[2*part] <= '0;
           vector_q[2*part+1] <= '0;
         end else begin
-          vector_q[2*part] <= tree[LEVELS][0];
-          vector_q[2*part+1] <= tree[LEVELS][1];
+          vector_q[2*part] <= vector[0];
+          vector_q[2*part+1] <= vector[1];
         end
       end
     end

@@ -66,36 +66,49 @@ module tsc_weight_mult
   end
 
   // partial product rows; the top weight bit has negative weight
-  logic [FULL-1:0] tree [LEVELS+1][ROWS];
+  logic [FULL-1:0] rows [ROWS];
   logic [ZB-1:0]   operand;
   logic [ZB-1:0]   top_field;
 
   assign operand = z[ZB-1:0];
-  assign tree[0][ROWS-1] = CONSTANT;
+  assign rows[ROWS-1] = CONSTANT;
 
   for (genvar i = 0; i < WB - 1; i++) begin : g_row
     logic [ZB-1:0] field;
     assign field = {~(weight[i] & operand[ZB-1]), {(ZB - 1){weight[i]}} & operand[ZB-2:0]};
-    assign tree[0][i] = FULL'(field) << i;
+    assign rows[i] = FULL'(field) << i;
   end
 
   assign top_field = {weight[WB-1] & operand[ZB-1], ~({(ZB - 1){weight[WB-1]}} & operand[ZB-2:0])};
-  assign tree[0][WB-1] = FULL'(top_field) << (WB - 1);
+  assign rows[WB-1] = FULL'(top_field) << (WB - 1);
 
   // stage 1: carry-save tree
+  // Every level holds its own arrays, so the simulator sees no level feeding
+  // back into the array it came from.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     localparam int COUNT = tree_count(ROWS, l);
     localparam int GROUPS = COUNT / 3;
 
+    logic [FULL-1:0] operands [COUNT];
+    logic [FULL-1:0] results [tree_count(ROWS, l + 1)];
+
+    for (genvar r = 0; r < COUNT; r++) begin : g_operand
+      if (l == 0) begin : g_leaf
+        assign operands[r] = rows[r];
+      end else begin : g_inner
+        assign operands[r] = g_level[l-1].results[r];
+      end
+    end
+
     for (genvar g = 0; g < GROUPS; g++) begin : g_compress
-      assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-      assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1])
-                               | (tree[l][3*g] & tree[l][3*g+2])
-                               | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
+      assign results[2*g] = operands[3*g] ^ operands[3*g+1] ^ operands[3*g+2];
+      assign results[2*g+1] = ((operands[3*g] & operands[3*g+1])
+                             | (operands[3*g] & operands[3*g+2])
+                             | (operands[3*g+1] & operands[3*g+2])) << 1;
     end
 
     for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign tree[l+1][2*GROUPS+r-3*GROUPS] = tree[l][r];
+      assign results[2*GROUPS+r-3*GROUPS] = operands[r];
     end
   end
 
@@ -107,8 +120,8 @@ module tsc_weight_mult
       sum_q <= '0;
       carry_q <= '0;
     end else begin
-      sum_q <= tree[LEVELS][0];
-      carry_q <= tree[LEVELS][1];
+      sum_q <= g_level[LEVELS-1].results[0];
+      carry_q <= g_level[LEVELS-1].results[1];
     end
   end
 
