@@ -125,7 +125,8 @@ def main():
     bank = skew_lsb([0.015, -0.02, 0.005, 0.01])
     stream_case("gaps", tones_signal(tones, [b * LSB for b in bank], rng), valid, bank)
 
-    # calibration and switch tones: a tone between bins and a second one 25 dB down
+    # calibration and switch tones: a tone between bins and a second one 25 dB down;
+    # the reference tone lies inside the correction band of two terms (bin 112)
     applied = skew_lsb([0.01, -0.01, 0.01, -0.01])
     rng = np.random.default_rng(14)
     samples = tones_signal([(401, -1.0), (1200, -26.0)], [a * LSB for a in applied], rng)
@@ -133,8 +134,8 @@ def main():
 
     applied = skew_lsb([0.008, -0.004, -0.008, 0.004])
     rng = np.random.default_rng(15)
-    samples = tones_signal([(561, -1.0), (1320, -26.0)], [a * LSB for a in applied], rng)
-    stream_case("tone_b", samples, all_valid, skew_lsb([0.004, -0.002, -0.004, 0.002]), applied, 140)
+    samples = tones_signal([(429, -1.0), (1320, -26.0)], [a * LSB for a in applied], rng)
+    stream_case("tone_b", samples, all_valid, skew_lsb([0.004, -0.002, -0.004, 0.002]), applied, 107)
 
     # weights of register writes, no stream
     for name, bank in (("regs_mixed", [12000, -7000, 3000, -25000]),

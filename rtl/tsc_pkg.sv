@@ -2,7 +2,7 @@
 package tsc_pkg;
 
   // polynomial terms per output, 2 to 4
-  localparam int TERMS = 3;
+  localparam int TERMS = 2;
 
   localparam int LANES = 4;
   localparam int SAMPLE_BITS = 12;
