@@ -24,7 +24,7 @@ port                   dir    side   clock        use
 ``dout_data[63:0]``    out    east   core         four 16-bit corrected samples, lane k in bits 16k+15 to 16k
 ``scan_out[7:0]``      out    east   scan_clk     chain outputs, low until scan insertion
 ``hclk``               in     north               AHB clock, 400 MHz
-``hresetn``            in     north  async        AHB reset, active low
+``hresetn``            in     north  hclk         AHB reset, active low, released on an ``hclk`` edge
 ``hsel``               in     north  hclk         AHB-Lite slave select
 ``haddr[13:0]``        in     north  hclk         byte address
 ``htrans[1:0]``        in     north  hclk         transfer type
@@ -110,7 +110,7 @@ address    name                access  fields
 0x0060     ``WEIGHT`` t,k      RO      bits 15:0 weight in force for term t and channel k, at 0x60 + 16t + 4k
 0x00A0     ``TONE_BIN0`` to 7  RO      bits 8:0 bin of list entry i, at 0xA0 + 8i; entry 0 is the strongest
 0x00A4     ``TONE_POW0`` to 7  RO      bits 31:0 power of list entry i, at 0xA4 + 8i
-0x1000     ``TWIDDLE``         RW      256 words at 0x1000 + 4i: bits 15:0 cos(2 pi i / 1024), bits 31:16 sin(2 pi i / 1024), signed, LSB 2^-15
+0x1000     ``TWIDDLE``         RW      256 words at 0x1000 + 4i: bits 15:0 cos(2 pi i / 1024), bits 31:16 sin(2 pi i / 1024), signed, LSB 2^-15, with cos(0) written as 32767
 0x2000     ``AVG_POW``         RO      512 words at 0x2000 + 4j: accumulated power of bin j
 0x2800     ``AVG_EVEN``        RO      256 pairs at 0x2800 + 8m: real, then imaginary part of tone-referenced bin 2m
 0x3000     ``AVG_ODD``         RO      256 pairs at 0x3000 + 8m: the same for bin 2m+1
@@ -130,8 +130,9 @@ Rate switch
 
 When ``RATE_B`` differs from the rate in use, the block does the following.
 
-1. ``dout_valid`` falls at the next edge, and every block in flight in the
-   background chain, and any pending weight load, is discarded. If anything
+1. ``dout_valid`` falls within two edges of the write reaching the core,
+   and every block in flight in the background chain, and any pending weight
+   load, is discarded. If anything
    was discarded, ``INTERRUPTED`` is set.
 2. The core clock stops low while the old source is closed, then restarts
    from the new source. No high or low phase of the core clock is shorter

@@ -121,16 +121,12 @@ Clocks and modes
 Resets
 ------
 
-Each reset is asynchronous on assertion and leaves its synchroniser on its
-own domain's clock. Every flip-flop outside the reset synchronisers has a
-synchronous reset, because ASAP7's scan flip-flops have no asynchronous one.
-The core clock therefore runs during reset, and ``core_rst_n`` must be held
-low for at least 8 cycles of ``clk_a`` (with ``clk_b`` running too, 8 cycles
-of the slower clock).
-
-``core_rst_n`` resets the core domain and the clock mux. ``hresetn`` resets
-the AHB domain. What each domain sees while the other is in reset is stated in
-the interface specification, section Resets.
+Every flip-flop outside the reset synchronisers has a synchronous reset,
+because ASAP7's scan flip-flops have no asynchronous one. The core clock
+therefore runs during reset. The reset synchronisers, the treatment of
+``hresetn`` and the minimum reset pulse are given under Clocks and modes, and
+what each domain sees while the other is in reset is stated in the interface
+specification, section Resets.
 
 Scan
 ----
@@ -208,20 +204,25 @@ The units pass a block along by one-cycle pulses, and each carries the
 block's tags: ``stale`` (captured partly under older weights, or in a set
 interrupted by a switch) and ``mode`` (the rate mode it was captured in).
 
-===================  ===================  ==========================================
-from                 to                   signals
-===================  ===================  ==========================================
-``tsc_capture``      ``tsc_fft``          ``block_ready``, ``block_buffer``, ``block_stale``, ``block_mode``; ``fft_take`` back when the FFT has read the buffer
-``tsc_capture``      ``tsc_fft``          capture read port: ``cap_rd_en``, ``cap_rd_buffer``, ``cap_rd_addr[7:0]`` in, ``cap_rd_data[63:0]`` out one cycle later
-``tsc_fft``          ``tsc_averager``     ``fft_done``, ``fft_exponent[3:0]``, ``fft_stale``, ``fft_mode``; ``bins_released`` back when the averager has read every bin it needs
-``tsc_fft``          ``tsc_averager``     bin read port: ``bin_rd_en``, ``bin_rd_index[9:0]`` in, ``bin_rd_data[31:0]`` (imaginary part in the upper half) out ``BIN_READ_LATENCY`` cycles later, one read a clock in any order
-``tsc_averager``     ``tsc_spur_search``  ``set_done``, and read access to the power SRAM
-``tsc_spur_search``  ``tsc_skew_estimator``  ``list_done`` and the sorted list (bin and power of eight entries)
-``tsc_skew_estimator``  ``tsc_loop_filter``  ``estimate_valid``, ``estimate[4][15:0]``, ``estimate_mode``
-``tsc_loop_filter``  ``tsc_correction``   ``weight_load``, ``weight_data``
-``tsc_switch_ctrl``  every chain unit     ``chain_abort``: a one-cycle pulse that discards every block in flight and any pending load
-every chain unit     ``tsc_regs``         ``busy``: the unit holds a block or a pending load, so an abort interrupts it
-===================  ===================  ==========================================
+========================  ==============================  ============================================================
+from                      to                              signals
+========================  ==============================  ============================================================
+``tsc_capture``           ``tsc_fft``                     ``block_ready``, ``block_buffer``, ``block_stale``, ``block_mode``; ``fft_take`` back when the FFT has read the buffer
+``tsc_capture``           ``tsc_fft``                     capture read port: ``cap_rd_en``, ``cap_rd_buffer``, ``cap_rd_addr[7:0]`` in, ``cap_rd_data[63:0]`` out one cycle later
+``tsc_capture``           ``tsc_loop_filter``             ``block_start``, the capture block boundary at which weights are loaded
+``tsc_fft``               ``tsc_averager``                ``fft_done``, ``fft_exponent[3:0]``, ``fft_stale``, ``fft_mode``; ``bins_released`` back when the averager has read every bin it needs
+``tsc_fft``               ``tsc_averager``                bin read port: ``bin_rd_en``, ``bin_rd_index[9:0]`` in, ``bin_rd_data[31:0]`` (imaginary part in the upper half) out ``BIN_READ_LATENCY`` (3) cycles later, one read a clock in any order
+``tsc_averager``          ``tsc_spur_search``             ``set_done``, and read access to the power SRAM
+``tsc_spur_search``       ``tsc_skew_estimator``          ``list_done`` and the sorted list (bin and power of eight entries)
+``tsc_skew_estimator``    ``tsc_loop_filter``             ``estimate_valid``, ``estimate[4][15:0]``, ``estimate_mode``
+``tsc_loop_filter``       ``tsc_correction``              ``weight_load``, ``weight_data``
+``tsc_loop_filter``       ``tsc_capture``, ``tsc_fft``    ``weight_load``, which marks blocks captured under older weights stale
+``tsc_switch_ctrl``       every chain unit                ``chain_abort``: a one-cycle pulse that discards every block in flight and any pending load
+every chain unit          ``tsc_regs``                    ``busy``: the unit holds a block or a pending load, so an abort interrupts it
+========================  ==============================  ============================================================
+
+The signals between the averager, spur search, estimator and loop filter
+are tabled with those units below.
 
 Host port
 ~~~~~~~~~
