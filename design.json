@@ -7,6 +7,7 @@
     "rtl/tsc_ahb_slave.sv",
     "rtl/tsc_averager.sv",
     "rtl/tsc_capture.sv",
+    "rtl/tsc_carry_save_tree.sv",
     "rtl/tsc_cdc.sv",
     "rtl/tsc_clock_gate.sv",
     "rtl/tsc_clock_mux.sv",

@@ -28,47 +28,49 @@ lane 0 is the oldest. The filter forms, for every output sample,
     y(n) = x(n) + sum over t of w_t[k] * (g_t * x)(n)
 
 Each g_t is a fixed-coefficient subfilter that is the same for all channels.
-Following Section IV of the paper, it is built from a half-band polyphase
-pair that is shared by all terms: the half-band stage interpolates the
-midpoint u(n), an estimate of the signal at n + 1/2, and each term subfilter
-is a short filter over the interleaved sequence x(n), u(n), x(n+1), ... The
-half-band stage is computed once per sample position and shared by all lanes
-and terms. The constant products are canonical signed digit shift-add trees
-with symmetric pre-adders. Coefficients are designed offline by the reference
+With four terms it follows Section IV of the paper: a half-band polyphase
+pair, shared by all terms and lanes, interpolates the midpoint u(n), an
+estimate of the signal at n + 1/2, and each term subfilter is a short filter
+over x and u. With two or three terms the best designs at their bands need no
+midpoints, so the half-band stage is left out and the x taps reach further.
+The constant products are canonical signed digit shift-add trees with
+symmetric pre-adders. Coefficients are designed offline by the reference
 model and reach the RTL as the generated package ``tsc_coeff_pkg``.
 
-The weights are polynomials in the skew values of the channels, in the
-paper's order of contribution:
+The weights are polynomials in the mean-free skews e_k (the skew values less
+their mean), in the paper's order of contribution:
 
-====  =====================  ============================
-term  weight w_t[k]          subfilter symmetry
-====  =====================  ============================
-1     e_k                    antisymmetric
-2     e_k squared            symmetric
-3     e_k times e_(k+2)      symmetric
-4     e_k times e_(k+1)      reversed pair of term 5
-====  =====================  ============================
-
-``TERMS`` in ``tsc_pkg`` sets how many of them are built (2 to 4). It was set
-at the first synthesis to come nearest 50,000 placed cells (see the run
-records). Throughput is four samples per clock for every value. The exact
-subfilter spans, word widths and scaling are given by the model and by the
-the filter arithmetic section that follows.
+====  ==================================  ==============
+term  weight w_t[k]                       subfilter
+====  ==================================  ==============
+1     e_k                                 antisymmetric
+2     e_k squared                         symmetric
+3     e_k times e_(k+2)                   symmetric
+4     e_k times (e_(k+1) - e_(k+3))       antisymmetric
+====  ==================================  ==============
 
 Skew values are signed fractions of a sample period with 20 fractional bits
 in 16-bit registers, clamped to plus or minus 0.03 (31,457 LSB). A positive
 e_k means that channel k samples late. The filter's design target is a
 reconstruction error below the 12-bit quantisation floor (74 dB below a full
-scale sine) over that range, up to 0.8 of the Nyquist frequency.
+scale sine) over that range, within a band that grows with the number of
+terms: 0.22 of Nyquist with two, 0.40 with three and 0.80 with four.
+
+``TERMS`` in ``tsc_pkg`` sets how many terms are built (2 to 4), and it is
+set to come nearest 50,000 placed cells. Full syntheses gave 66,205 cells
+with two terms and 75,014 with three, so ``TERMS`` is 2 and the correction
+band is 0.22 of Nyquist (440 MHz in mode A, 330 MHz in mode B). The
+background loop takes no reference tone above that band. Throughput is four
+samples per clock for every value.
 
 Gaps in ``adc_valid``
 ~~~~~~~~~~~~~~~~~~~~~
 
 A gap is elapsed sample time. The window advances every clock, and a group
 captured with ``adc_valid`` low enters it as zeros with its valid bit clear.
-An output group is marked valid only when its own group and every group in
-its filter span were valid, so a valid output is always a fully corrected
-one. Around a gap the output therefore drops ``dout_valid`` for the span of
+An output group g is marked valid only when groups g-3 to g+3, its own and
+every group in its filter span, were valid and not flushed, so a valid output
+is always a fully corrected one. Around a gap the output therefore drops ``dout_valid`` for the span of
 the filter, and the last groups before a pause leave with ``dout_valid`` low.
 ``dout_data`` is zero whenever ``dout_valid`` is low. A capture block that
 meets an invalid group is restarted.

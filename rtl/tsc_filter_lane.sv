@@ -142,25 +142,6 @@ module tsc_filter_lane
     return constant;
   endfunction
 
-  // operands left after `level` rounds of 3:2 compression
-  function automatic int tree_count(int operands, int level);
-    int count;
-    count = operands;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int tree_levels(int operands);
-    int levels;
-    levels = 0;
-    while (tree_count(operands, levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
   logic signed [SAMPLE_BITS-1:0] x [POSITIONS][LANES];
   logic signed [UB-1:0]          u [3][LANES];
 
@@ -225,8 +206,8 @@ module tsc_filter_lane
     localparam int HALF = (ROWS + 1) / 2;
     localparam logic [SB-1:0] CONSTANT = SB'(sum_constant(s));
 
-    logic [SB-1:0] rows [ROWS];
-    logic [3:0][SB-1:0] vector_q;
+    logic [ROWS-1:0][SB-1:0] rows;
+    logic [3:0][SB-1:0]      vector_q;
 
     assign rows[ROWS-1] = CONSTANT;
 
@@ -263,61 +244,24 @@ module tsc_filter_lane
     // stage 1: two trees, rows [0, HALF) and [HALF, ROWS)
     for (genvar part = 0; part < 2; part++) begin : g_part
       localparam int FIRST = part * HALF;
-      localparam int COUNT0 = (part == 0) ? HALF : ROWS - HALF;
-      localparam int LEVELS = tree_levels(COUNT0);
+      localparam int COUNT = (part == 0) ? HALF : ROWS - HALF;
 
-      logic [SB-1:0] leaves [(COUNT0 > 2) ? COUNT0 : 2];
-      logic [SB-1:0] vector [2];
+      logic [SB-1:0] sum;
+      logic [SB-1:0] carry;
 
       // an empty part (a sum with a single row) feeds zeros
-      if (COUNT0 == 0) begin : g_empty
-        assign leaves[0] = '0;
-        assign leaves[1] = '0;
-      end
-
-      for (genvar r = 0; r < COUNT0; r++) begin : g_leaf
-        assign leaves[r] = rows[FIRST+r];
-      end
-
-      if (COUNT0 == 1) begin : g_single
-        assign leaves[1] = '0;
-      end
-
-      // Every level holds its own arrays, so the simulator sees no level
-      // feeding back into the array it came from.
-      for (genvar l = 0; l < LEVELS; l++) begin : g_level
-        localparam int COUNT = tree_count(COUNT0, l);
-        localparam int GROUPS = COUNT / 3;
-
-        logic [SB-1:0] operands [COUNT];
-        logic [SB-1:0] results [tree_count(COUNT0, l + 1)];
-
-        for (genvar r = 0; r < COUNT; r++) begin : g_operand
-          if (l == 0) begin : g_first
-            assign operands[r] = leaves[r];
-          end else begin : g_inner
-            assign operands[r] = g_level[l-1].results[r];
-          end
-        end
-
-        for (genvar g = 0; g < GROUPS; g++) begin : g_compress
-          assign results[2*g] = operands[3*g] ^ operands[3*g+1] ^ operands[3*g+2];
-          assign results[2*g+1] = ((operands[3*g] & operands[3*g+1])
-                                 | (operands[3*g] & operands[3*g+2])
-                                 | (operands[3*g+1] & operands[3*g+2])) << 1;
-        end
-
-        for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-          assign results[2*GROUPS+r-3*GROUPS] = operands[r];
-        end
-      end
-
-      if (LEVELS == 0) begin : g_direct
-        assign vector[0] = leaves[0];
-        assign vector[1] = leaves[1];
-      end else begin : g_reduced
-        assign vector[0] = g_level[LEVELS-1].results[0];
-        assign vector[1] = g_level[LEVELS-1].results[1];
+      if (COUNT == 0) begin : g_empty
+        assign sum = '0;
+        assign carry = '0;
+      end else begin : g_tree
+        tsc_carry_save_tree #(
+          .ROWS  (COUNT),
+          .WIDTH (SB)
+        ) u_tree (
+          .rows  (rows[FIRST +: COUNT]),
+          .sum   (sum),
+          .carry (carry)
+        );
       end
 
       always_ff @(posedge clk) begin
@@ -325,8 +269,8 @@ module tsc_filter_lane
           vector_q[2*part] <= '0;
           vector_q[2*part+1] <= '0;
         end else begin
-          vector_q[2*part] <= vector[0];
-          vector_q[2*part+1] <= vector[1];
+          vector_q[2*part] <= sum;
+          vector_q[2*part+1] <= carry;
         end
       end
     end

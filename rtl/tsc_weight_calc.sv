@@ -41,25 +41,6 @@ module tsc_weight_calc
     return constant + (longint'(1) <<< (OPERAND_BITS - 1)) + 64;
   endfunction
 
-  function automatic int tree_count(int operands, int level);
-    int count;
-    count = operands;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int tree_levels(int operands);
-    int levels;
-    levels = 0;
-    while (tree_count(operands, levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = tree_levels(ROWS);
   localparam logic [FULL-1:0] CONSTANT = FULL'(constant_row());
 
   logic [LANES-1:0][SKEW_BITS-1:0] skew_q;
@@ -143,12 +124,14 @@ module tsc_weight_calc
   logic signed [WEIGHT_BITS-1:0] rounded [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_multiplier
-    logic [OPERAND_BITS-1:0] a;
-    logic [OPERAND_BITS-1:0] b;
-    logic [FULL-1:0]         tree [LEVELS+1][ROWS];
-    logic [FULL-1:0]         sum_q;
-    logic [FULL-1:0]         carry_q;
-    logic [FULL-1:0]         full;
+    logic [OPERAND_BITS-1:0]   a;
+    logic [OPERAND_BITS-1:0]   b;
+    logic [ROWS-1:0][FULL-1:0] rows;
+    logic [FULL-1:0]           sum;
+    logic [FULL-1:0]           carry;
+    logic [FULL-1:0]           sum_q;
+    logic [FULL-1:0]           carry_q;
+    logic [FULL-1:0]           full;
 
     // slots 0, 2 and 3 take channel m as the first factor, slots 1 and 4 channel m+2
     assign a = (slot == 3'd1 || slot == 3'd4) ? centred_q[m+2] : centred_q[m];
@@ -157,42 +140,35 @@ module tsc_weight_calc
              : (slot == 3'd3) ? delta_q[m]
              : delta_q[m+2];
 
-    assign tree[0][ROWS-1] = CONSTANT;
+    assign rows[ROWS-1] = CONSTANT;
 
     for (genvar i = 0; i < OPERAND_BITS - 1; i++) begin : g_row
       logic [OPERAND_BITS-1:0] field;
       assign field = {~(b[i] & a[OPERAND_BITS-1]), {(OPERAND_BITS - 1){b[i]}} & a[OPERAND_BITS-2:0]};
-      assign tree[0][i] = FULL'(field) << i;
+      assign rows[i] = FULL'(field) << i;
     end
 
     logic [OPERAND_BITS-1:0] top_field;
     assign top_field = {b[OPERAND_BITS-1] & a[OPERAND_BITS-1],
                         ~({(OPERAND_BITS - 1){b[OPERAND_BITS-1]}} & a[OPERAND_BITS-2:0])};
-    assign tree[0][OPERAND_BITS-1] = FULL'(top_field) << (OPERAND_BITS - 1);
+    assign rows[OPERAND_BITS-1] = FULL'(top_field) << (OPERAND_BITS - 1);
 
-    for (genvar l = 0; l < LEVELS; l++) begin : g_level
-      localparam int COUNT = tree_count(ROWS, l);
-      localparam int GROUPS = COUNT / 3;
-
-      for (genvar g = 0; g < GROUPS; g++) begin : g_compress
-        assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-        assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1])
-                                 | (tree[l][3*g] & tree[l][3*g+2])
-                                 | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
-      end
-
-      for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-        assign tree[l+1][2*GROUPS+r-3*GROUPS] = tree[l][r];
-      end
-    end
+    tsc_carry_save_tree #(
+      .ROWS  (ROWS),
+      .WIDTH (FULL)
+    ) u_tree (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
 
     always_ff @(posedge clk) begin
       if (rst) begin
         sum_q <= '0;
         carry_q <= '0;
       end else if (issue) begin
-        sum_q <= tree[LEVELS][0];
-        carry_q <= tree[LEVELS][1];
+        sum_q <= sum;
+        carry_q <= carry;
       end
     end
 

@@ -33,25 +33,6 @@ module tsc_weight_mult
     return constant + (longint'(1) <<< (WB - 1));
   endfunction
 
-  function automatic int tree_count(int operands, int level);
-    int count;
-    count = operands;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int tree_levels(int operands);
-    int levels;
-    levels = 0;
-    while (tree_count(operands, levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = tree_levels(ROWS);
   localparam logic [FULL-1:0] CONSTANT = FULL'(constant_row());
 
   // only the weight bits that the multiplier uses are held
@@ -66,9 +47,9 @@ module tsc_weight_mult
   end
 
   // partial product rows; the top weight bit has negative weight
-  logic [FULL-1:0] rows [ROWS];
-  logic [ZB-1:0]   operand;
-  logic [ZB-1:0]   top_field;
+  logic [ROWS-1:0][FULL-1:0] rows;
+  logic [ZB-1:0]             operand;
+  logic [ZB-1:0]             top_field;
 
   assign operand = z[ZB-1:0];
   assign rows[ROWS-1] = CONSTANT;
@@ -83,34 +64,17 @@ module tsc_weight_mult
   assign rows[WB-1] = FULL'(top_field) << (WB - 1);
 
   // stage 1: carry-save tree
-  // Every level holds its own arrays, so the simulator sees no level feeding
-  // back into the array it came from.
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT = tree_count(ROWS, l);
-    localparam int GROUPS = COUNT / 3;
+  logic [FULL-1:0] sum;
+  logic [FULL-1:0] carry;
 
-    logic [FULL-1:0] operands [COUNT];
-    logic [FULL-1:0] results [tree_count(ROWS, l + 1)];
-
-    for (genvar r = 0; r < COUNT; r++) begin : g_operand
-      if (l == 0) begin : g_leaf
-        assign operands[r] = rows[r];
-      end else begin : g_inner
-        assign operands[r] = g_level[l-1].results[r];
-      end
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_compress
-      assign results[2*g] = operands[3*g] ^ operands[3*g+1] ^ operands[3*g+2];
-      assign results[2*g+1] = ((operands[3*g] & operands[3*g+1])
-                             | (operands[3*g] & operands[3*g+2])
-                             | (operands[3*g+1] & operands[3*g+2])) << 1;
-    end
-
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign results[2*GROUPS+r-3*GROUPS] = operands[r];
-    end
-  end
+  tsc_carry_save_tree #(
+    .ROWS  (ROWS),
+    .WIDTH (FULL)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (sum),
+    .carry (carry)
+  );
 
   logic [FULL-1:0] sum_q;
   logic [FULL-1:0] carry_q;
@@ -120,8 +84,8 @@ module tsc_weight_mult
       sum_q <= '0;
       carry_q <= '0;
     end else begin
-      sum_q <= g_level[LEVELS-1].results[0];
-      carry_q <= g_level[LEVELS-1].results[1];
+      sum_q <= sum;
+      carry_q <= carry;
     end
   end
 
