@@ -137,6 +137,13 @@ def main():
     samples = tones_signal([(429, -1.0), (1320, -26.0)], [a * LSB for a in applied], rng)
     stream_case("tone_b", samples, all_valid, skew_lsb([0.004, -0.002, -0.004, 0.002]), applied, 107)
 
+    # reference choice: six tones on bins 420 to 470 lie above the band of every TERMS,
+    # so the reference must be the seventh list entry, the weaker tone at bin 110
+    rng = np.random.default_rng(16)
+    above = [(1800, -16.0)] + [(4 * b, -18.0) for b in (420, 430, 440, 460, 470)]
+    samples = tones_signal(above + [(440, -24.0)], [0.0] * 4, rng)
+    stream_case("tone_pick", samples, all_valid, [0, 0, 0, 0], tone=110)
+
     # weights of register writes, no stream
     for name, bank in (("regs_mixed", [12000, -7000, 3000, -25000]),
                        ("regs_single", [12000, 0, 0, 0]),

@@ -532,18 +532,28 @@ module tsc_tb;
   endtask
 
   // Gaps in adc_valid: outputs whose filter span meets a gap are invalid and zero.
+  // The loop runs on hold meanwhile. No run of the case holds 256 valid groups, so every
+  // capture block meets a gap and restarts, and no set can end; a set would end about
+  // 11,100 cycles after the first block started.
   task automatic test_gaps();
     header_t header;
+    int start;
     read_header("gaps", header);
     write_bank(SKEW_A, header.skew);
     check_weights(header.weight, "the gap case skews");
     stream_case("gaps", header, 0);
     expect_case("gaps", header);
     u_ddc.restart_latency_search();
+    u_ahb.write(BLOCKS, 32'd1);
+    u_ahb.write(CTRL, LOOP_EN | HOLD);
+    start = edge_count;
     settle(400, "with gaps");
     core_cycles(3 * header.groups);
     if (u_ddc.latency != header.latency)
       fail($sformatf("latency %0d with gaps, the model states %0d", u_ddc.latency, header.latency));
+
+    core_cycles(start + 12000 - edge_count);
+    u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE from blocks that all meet a gap");
   endtask
 
 
@@ -1190,6 +1200,56 @@ module tsc_tb;
       fail($sformatf("%0d estimates made for three loads", count));
     u_ahb.check(REF_USED, 32'h800001FF, 32'h80000000 | header.tone, "REF_USED");
     u_ahb.check(IRQ_STATUS, REF_LOST, 32'h0, "REF_LOST with a strong tone");
+    check_reference_and_sets();
+  endtask
+
+  // Reference choice and a set of several blocks, on hold. The six strongest tones of the
+  // case lie above the band of every TERMS, so the second set must take the seventh list
+  // entry, a weaker tone, as its reference. A set of 20 blocks then scales each block's
+  // power by 2^-5 (L = 5) and gives no SET_DONE after its first block, whose pass ends
+  // about 11,100 cycles after LOOP_EN and the second's about 10,800 cycles later.
+  task automatic check_reference_and_sets();
+    header_t header;
+    logic [15:0] zero [4];
+    logic [31:0] one_block;
+    logic [31:0] data;
+    int at_edge;
+    int start;
+    real share;
+    for (int k = 0; k < 4; k++)
+      zero[k] = 16'h0;
+    read_header("tone_pick", header);
+    u_ahb.write(CTRL, 32'h0);
+    write_bank(SKEW_A, zero);
+    stream_case("tone_pick", header, 0);
+    expect_case("tone_pick", header);
+    u_ddc.restart_latency_search();
+    settle(300, "with the tones above the band");
+
+    u_ahb.write(BLOCKS, 32'd1);
+    u_ahb.write(MARGIN, 32'd0);
+    u_ahb.write(IRQ_STATUS, 32'h1F);
+    u_ahb.write(CTRL, LOOP_EN | HOLD);
+    next_set(40000, at_edge);
+    next_set(40000, at_edge);
+    core_cycles(800);
+    u_ahb.check(TONE_BIN, 32'h1FF, 32'd450, "TONE_BIN0 with the tones above the band");
+    u_ahb.check(TONE_BIN + 14'(8 * 6), 32'h1FF, header.tone, "TONE_BIN6 with the tones above the band");
+    u_ahb.check(REF_USED, 32'h800001FF, 32'h80000000 | header.tone, "REF_USED with six tones above the band");
+    u_ahb.read(AVG_POW + 14'(4 * 450), one_block);
+
+    u_ahb.write(CTRL, 32'h0);
+    u_ahb.write(BLOCKS, 32'd20);
+    u_ahb.write(IRQ_STATUS, 32'h1F);
+    u_ahb.write(CTRL, LOOP_EN | HOLD);
+    start = edge_count;
+    core_cycles(start + 15000 - edge_count);
+    u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE after the first block of twenty");
+    u_ahb.read(AVG_POW + 14'(4 * 450), data);
+    share = 32.0 * real'(data) / real'(one_block);
+    $display("sets: bin 450 power %0d of one block, %0d in a set of 20 after its first block", one_block, data);
+    if (one_block == 0 || share < 0.9 || share > 1.1)
+      fail($sformatf("the first block of a set of 20 adds %.3f of its power / 32", share));
   endtask
 
   // Brings the background chain of the mode in use to the named stage and returns when the
@@ -1362,7 +1422,8 @@ module tsc_tb;
     case (test)
       "workload": deadline = 60us;
       "func_b": deadline = 40us;
-      "gaps": deadline = 30us;
+      "gaps": deadline = 40us;
+      "calibration": deadline = 300us;
       "registers": deadline = 60us;
       "core_reset": deadline = 60us;
       "ahb_reset": deadline = 30us;
