@@ -1,0 +1,145 @@
+# Jena-TSC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+MODES := func_a func_b shift
+
+# The flow repairs and places in the main mode.
+export SIGNOFF_MODE := func_a
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-clock-tree timing early clean-flow FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_scan.odb
+place: $(BUILD)/3_placed.odb timing check-floorplan
+
+# A stage runs again when the content of its inputs changes. Its stamp is
+# rewritten only then, and the stage depends on the stamp, not on dates.
+FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/scan_rules.tcl
+SDC := constraints/tsc.sdc
+stamp = flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+# synthesis with ORFS
+RTL_FILES := $(shell python3 flow/rtl_files.py)
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tsc/base
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) 'SYNTH_SLANG_ARGS=--threads $(THREADS)' \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/rtl_files.py FORCE
+	@$(stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	rm -rf $(ORFS_WORK)
+	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(LOGS)/1_synth.log 2>&1 || (tail -30 $(LOGS)/1_synth.log; exit 1)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@awk '/design hierarchy/ {found = 1} found && $$NF == "tsc" {print "synth: " $$1 " cells, " $$2 " um2 with SRAMs"; exit}' \
+	  $(ORFS_WORK)/reports/asap7/tsc/base/synth_stat.txt | tee $(LOGS)/1_synth_cells.txt
+
+# floorplan to placement, one openroad session a stage
+$(STAMPS)/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v FORCE
+	@$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$(BUILD)/1_synth.v OUTPUT=$@ $(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
+	  || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	@grep '^floorplan:' $(LOGS)/floorplan.log
+
+# $(call stage,SCRIPT,INPUT,OUTPUT,MORE_INPUTS)
+define stage
+$(STAMPS)/$(1): flow/$(1).tcl $(FLOW_COMMON) $(2) $(4) FORCE
+	@$$(stamp)
+
+$(3): $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	INPUT=$(2) OUTPUT=$$@ CHAIN_REPORT=$(BUILD)/scan_chains.txt $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,tapcell,$(BUILD)/2_floorplan.odb,$(BUILD)/2_tapcell.odb))
+$(eval $(call stage,pdn,$(BUILD)/2_tapcell.odb,$(BUILD)/2_pdn.odb))
+$(eval $(call stage,scan_swap,$(BUILD)/2_pdn.odb,$(BUILD)/2_scan.odb))
+$(eval $(call stage,global_place,$(BUILD)/2_scan.odb,$(BUILD)/3_global_place.odb,$(SDC)))
+$(eval $(call stage,scan_stitch,$(BUILD)/3_global_place.odb,$(BUILD)/3_scan.odb))
+$(eval $(call stage,place,$(BUILD)/3_scan.odb,$(BUILD)/3_placed.odb,$(SDC)))
+
+# placed timing in every mode
+timing: $(BUILD)/3_placed.odb
+	@mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  INPUT=$< SIGNOFF_MODE=$$mode $(OPENROAD) flow/report_timing.tcl > $(REPORTS)/timing_$$mode.txt 2>&1; \
+	  grep '^timing:' $(REPORTS)/timing_$$mode.txt; \
+	done
+
+# the project's floorplan and scan checks, on the placed database or DB=...
+DB ?= $(BUILD)/3_placed.odb
+check-floorplan: $(DB)
+	INPUT=$(DB) FLOORPLAN_DB=$(BUILD)/2_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# skew and insertion of the core tree in each rate mode, on a database with a tree
+CTS_DB ?= build/flow/4_cts.odb
+check-clock-tree: $(CTS_DB)
+	for mode in func_a func_b; do \
+	  INPUT=$(CTS_DB) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/check_clock_tree.tcl; \
+	done
+
+# CI: through global placement and scan stitching, then constraints, macros and supplies
+ci-flow: $(BUILD)/3_scan.odb
+	@mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  INPUT=$< SIGNOFF_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_$$mode.txt; \
+	done
+
+# sign-off's early checks, on the placed database or EARLY_DB=...
+EARLY_DB ?= $(BUILD)/3_placed.odb
+early: $(EARLY_DB)
+	signoff run signoff/tsc.toml --early $(EARLY_DB) --out build/signoff_early -j $(THREADS)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# model, bench and the project's own simulations
+PYTHON ?= python3
+
+.PHONY: ci bench model cases switch-sim reset-sim picture
+
+model:
+	$(PYTHON) model/design_filter.py
+	$(PYTHON) model/check_filter.py
+	$(PYTHON) model/check_loop.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# the bench and its mutants, which CI runs at every landing
+bench:
+	signoff run signoff/tsc.toml --only lock,design,bench,mutants --out build/signoff_bench -j $(THREADS)
+
+switch-sim:
+	$(PYTHON) scripts/run_switch_sim
+
+reset-sim:
+	$(PYTHON) scripts/run_reset_sim
+
+picture: $(BUILD)/3_placed.odb
+	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_placed.png
+
+# CI: the bench, the flow through scan stitching, early sign-off and the floorplan check
+ci: bench ci-flow
+	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb
+	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb

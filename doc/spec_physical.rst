@@ -1,0 +1,229 @@
+The block is a rectangle 1.6 times as wide as tall. The eight SRAMs form one
+row along the north edge, the keep-out of the sample-clock PLL takes the
+south-west corner, and the correction filter fills the space between the
+converter pins on the west edge and the output pins on the east edge. The
+background engine sits in the channels of the SRAM row and in the strip just
+below it.
+
+The floorplan script derives every size below from the synthesised netlist,
+so the figures change with the RTL until the outline is frozen at RTL freeze.
+The ones given here come from the netlist of 76,841 cells with three terms.
+SRAM timing and power rest on the kit's typical-only fakeram views, so any
+figure that depends on them is an estimate.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of the standard cells and SRAMs after scan
+replacement, divided by the core area less the keep-out. The outline is sized
+for 53% by that measure. Sign-off's ``utilisation_pct`` divides by the whole
+core and therefore reads lower for the same outline.
+
+=======================================  ============
+quantity                                 value
+=======================================  ============
+cells at synthesis, LEF area             9,353 um2
+scan replacement, 6,103 flops            +445 um2
+cells after scan replacement             9,798 um2
+SRAMs, 7 x 16.72 x 42 + 8.36 x 42 um     5,267 um2
+core less keep-out                       28,444 um2
+=======================================  ============
+
+The core is inset by 2.16 um (eight rows) on every side. With the die width
+W = 1.6 H and the keep-out covering W/4 by H/3 of the die, the script raises
+H until the used area falls to 53% of (W - 4.32)(H - 4.32) less the keep-out's
+share of the core. It then rounds the core height up to an even number of
+rows and the core width up to four sites.
+
+==================  ===================  =============================
+item                size (um)            note
+==================  ===================  =============================
+die                 228.096 x 142.560    aspect 1.600
+core                223.776 x 138.240    from (2.160, 2.160)
+keep-out            57.078 x 47.520      from the die's origin
+==================  ===================  =============================
+
+These give 53.0% of the core less the keep-out and 48.7% of the whole core.
+Taps, port buffers, repair and the clock tree come on top.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is rounded up to the site and row grid. It carries a hard
+placement blockage, and routing obstructions on M1 to M5, M8 and M9, so that
+signal wires may cross it on M6 and M7 only. Rows stop 2.16 um short of it on
+both sides, as they do at the SRAMs, so that the rails along its edges still
+meet the M5 straps. The power grid leaves it empty: while the grid is built,
+M6 and M7 get a temporary obstruction over it as well. No pin is placed on
+the south edge or on the part of the west edge below the keep-out's top.
+
+SRAM row
+~~~~~~~~
+
+Every SRAM has all its pins on one edge on M4. The row pairs the SRAMs so
+that each pair faces its pins into a shared channel: the west SRAM of a pair
+is mirrored (MY) and the east one is not (R0). Pairs sit 2.16 um apart, back
+to back, and the row keeps 4.32 um from the core edge at both ends. The
+channels take what the SRAMs leave of the core width,
+(223.776 - 2 x 4.32 - 3 x 2.16 - 125.40) / 4 = 20.790 um each, rounded down
+to the site. The row's top lies on the core's top edge, and its bottom (98.400 um)
+on the M4 track grid, so that the SRAM pins land on tracks.
+
+=====  ===============  ===============  ============  ============
+pair   west SRAM (MY)   east SRAM (R0)   west x (um)   east x (um)
+=====  ===============  ===============  ============  ============
+1      ``u_avg_even``   ``u_avg_odd``    6.576         44.086
+2      ``u_avg_pow``    ``u_twiddle``    62.966        100.476
+3      ``u_fft0``       ``u_fft1``       110.996       148.506
+4      ``u_cap0``       ``u_cap1``       167.386       204.896
+=====  ===============  ===============  ============  ============
+
+The script finds the SRAMs by their master and tells them apart by the
+wrapper instance in their path, so a change of hierarchy above the wrappers
+does not move them.
+
+Pins
+~~~~
+
+Pins are on M4 on the west and east edges and on M5 on the north edge. The
+clock pins are lowest on the west edge, right above the keep-out, where the
+clock mux is placed. Buses keep their bit order.
+
+=======  ===========================================================  ================================
+edge     ports                                                        span (um)
+=======  ===========================================================  ================================
+west     ``clk_a``, ``clk_b``, ``scan_clk``, ``scan_mode``,           1 to 13 um above the keep-out
+         ``scan_en``, ``core_rst_n``, ``adc_valid``,
+         ``adc_data``, ``scan_in``
+east     ``dout_valid``, ``dout_data``, ``scan_out``                  6.16 to 1 um below the SRAM row
+north    ``hclk``, ``hresetn`` and every AHB-Lite port and ``irq``    6.16 to a third of the width
+=======  ===========================================================  ================================
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails to an M7 to M9 mesh, which is the
+chip's grid over the block, with the block's supply pins on M9. M5 straps
+cross the SRAMs' horizontal M4 power straps, and the SRAM grid connects them
+there.
+
+=====  ==========  ===========  ============  ==========================================
+layer  direction   width (um)   pitch (um)    use
+=====  ==========  ===========  ============  ==========================================
+M1     rails       0.018        0.54          cell rails
+M2     rails       0.018        0.54          cell rails
+M5     vertical    0.12         2.16          to M2, and to the SRAMs' M4 straps
+M6     horizontal  0.288        4.32
+M7     vertical    0.544        10.8
+M8     horizontal  1.6          10.8, 5.4     the finer pitch over the SRAM row
+M9     vertical    1.6          50 a net      under the chip's bumps
+=====  ==========  ===========  ============  ==========================================
+
+The pitch is that of one net's straps, and the other net's lie halfway
+between. The SRAM row draws 45 mW from the SRAM figures of the specification,
+about 6 W/mm2, so M8 runs twice as dense over it. The chip feeds the mesh only
+at its bumps, one for each rail every 50 um: VDD at x = 25 + 50i and
+y = 25 + 50j um, VSS at x = 50 + 50i and y = 50 + 50j um. The M9 straps lie
+under those columns, and the sign-off configuration names the bumps as the
+only sources, so the drop limit of 3% covers the path from bump to cell.
+Bumps over the keep-out feed nothing here. Vias between M6 and M7 and between
+M7 and M8 are cut at a pitch of 0.078 um, and those between M8 and M9 at
+0.114 um, as the deck's cut spacing needs.
+
+Clocks
+~~~~~~
+
+The clock mux (see section Clocks and modes) sits at the west edge just above
+the keep-out, next to the clock pins. Each clock port gets an SLVT
+``BUFx4_ASAP7_75t_SL`` port buffer, and the mux cells are kept as written:
+the flow neither resizes them nor swaps their threshold. The output of
+``u_scan_mux_core`` is the root of the core tree and the output of
+``u_scan_mux_ahb`` the root of the AHB tree. The tree is built in mode A, so
+the ``clk_b`` path to the mux must match the ``clk_a`` path by placement and
+cell choice, which the adjacent pins and the identical gate cells give.
+
+The core tree's budget, at the slow corner in each rate mode, is 350 ps of
+insertion from the clock pin through both muxes and 80 ps of skew over every
+flip-flop and SRAM clock pin.
+
+=============================================  ===========
+part                                           budget (ps)
+=============================================  ===========
+port buffer, ICG, OR and AO22, SLVT, derated   100
+trunk from the west edge to the core centre    40
+tree below the trunk                           210
+=============================================  ===========
+
+A first trial with the stock tree builder (SLVT buffers, clock wires
+estimated on M5), on an earlier placed netlist of 84,447 cells, gave 473 ps of
+insertion and 97 ps of skew in both modes. The budget therefore needs the
+trunk of our own, and the outline stays open until a tree meets it.
+
+``scripts/check_clock_tree.tcl`` measures both figures over every sink in one
+rate mode (``make check-clock-tree``). It takes the late arrival of the core
+clock at every flip-flop and SRAM clock pin: insertion is the latest, and
+skew the latest less the earliest. It fails when no tree is built.
+
+The timer sees the source clock at the core registers until the tree is
+built. The constraints create ``core_clk`` on the OR output only once
+``clock_tree_built`` is set, because two clocks defined on a mux output stop
+the tree builder. Port budgets count from the mean clock arrival at the port
+registers (``at_mean_arrival``), which is the ideal clock edge until then.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+One SDC (``constraints/tsc.sdc``) serves the three modes and reads the mode
+from ``SIGNOFF_MODE``. Beside the clocks, budgets and crossings of the
+interface specification and section Clocks and modes, it sets:
+
+* 5% early and late derates on cell and net delays, and 10% on the SRAMs'
+  cell delays, whose Liberty is typical only
+* a ``BUFx4_ASAP7_75t_R`` driver on every input and 4 fF on every output
+* in the functional modes, ``scan_in`` held low by case analysis and
+  ``scan_out`` bounded by one core period without a hold check, since the
+  chains carry no data while ``scan_en`` is low
+* in shift, the scan budget of 2.0 ns on every other data port as well,
+  because every register then runs on ``scan_clk``
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis may use all three thresholds, and its mapping for delay picks SLVT
+for much of the logic. Flip-flops come out LVT, since LVT is named first. The
+floorplan script moves every SLVT cell to its LVT twin of the same footprint,
+except the clock mux, and timing repair moves back to SLVT only the cells on
+failing paths. The port buffers of the clock ports are SLVT. The
+specification allows SLVT for at most 32% of the cells.
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+Synthesis maps every flip-flop to ``DFFHQN`` (``DFFHQx4`` is barred, since it
+has no scan twin). After the floorplan, the flow rebuilds each one as the
+``SDFH`` of the same drive and threshold, keeping its name, with ``SE`` on
+``scan_en``. The flip-flops of ``u_clock_mux`` and of the reset synchronisers
+(``u_reset_sync*``) stay as they are. The floorplan already counts the larger
+scan cells.
+
+After global placement the flops are stitched by location into eight chains.
+The core flops are split into seven horizontal bands of equal count, south to
+north, and each band is walked from west to east, up and down columns 5 um
+wide, from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 takes the AHB domain the
+same way. A synchroniser's first stage is always followed by its own second
+stage, so that it feeds no other flip-flop in shift. The last flop of a chain
+drives its port through a ``BUFx2``. ASAP7's ``SDFH`` has only an inverted
+output, so every stage inverts.
+
+=======  ======  ==========
+chain    domain  flops
+=======  ======  ==========
+0 to 6   core    857 or 858
+7        AHB     100
+=======  ======  ==========
+
+``scripts/check_floorplan.tcl`` traces every chain from its input to its
+output and holds the placed database to the rules of this section: the
+outline and keep-out, the utilization, the SLVT share (32% of cells at most),
+the pin edges, the SRAM row and its orientations, the signal layers, and the
+chains.

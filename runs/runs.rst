@@ -1,0 +1,54 @@
+Runs
+====
+
+One row a run that reached a stage. Timing is at the SS corner with 5% OCV
+and the locked uncertainties, before the clock tree (ideal clocks), so hold
+is not judged yet. Cells count standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - TERMS
+     - cells
+     - WNS ps (func_a / func_b / shift)
+     - TNS ps (func_a)
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - ``2026-12-21-first-synthesis``
+     - before ``1bf3e8f``
+     - synthesis
+     - 3
+     - 88,277
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 15,765 with SRAMs
+   * - ``2026-12-21-terms``
+     - ``222db0b``
+     - synthesis
+     - 2 and 3
+     - 66,205 and 75,014
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - see record
+   * - ``2026-12-21-placement``
+     - ``1bf3e8f`` to ``73d3271``, working tree
+     - detailed placement and repair
+     - 3
+     - 73,444 placed
+     - +2.0 / +325.3 / +742.6
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - die 228.096 x 142.560

@@ -1,0 +1,79 @@
+# Skew and insertion of the core tree in one rate mode, at the slow corner
+source [file join [file dirname [info script]] .. flow load.tcl]
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set mode $::env(SIGNOFF_MODE)
+set max_skew 80.0
+set max_insertion 350.0
+
+# Every flop and SRAM clock pin on the core clock is a sink, the clock gates aside.
+set sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+foreach pin [all_registers -clock_pins] {
+  lappend sinks $pin
+}
+
+# Late arrival of the core clock's rising edge at a pin, in ps. Skew compares
+# late arrivals, so that it leaves out the derate between early and late.
+proc arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop} [$path tag]]} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# arrivals are computed by a timing update
+sta::worst_slack_cmd max
+set latest {}
+set count 0
+set unbuffered 0
+set mux_out [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_clock_mux/u_scan_mux_core] -filter "direction == output"]
+set root_net [get_nets -of_objects $mux_out]
+foreach pin $sinks {
+  set times [arrivals $pin]
+  if {![llength $times]} continue
+  incr count
+  lappend latest [list [tcl::mathfunc::max {*}$times] [get_full_name $pin]]
+  if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $root_net]} {
+    incr unbuffered
+  }
+}
+if {$count == 0} {
+  puts "check_clock_tree: $mode: FAIL core_clk reaches no sink"
+  exit 1
+}
+lassign [lindex [lsort -real -index 0 $latest] end] insertion late_pin
+lassign [lindex [lsort -real -index 0 $latest] 0] first early_pin
+set skew [expr {$insertion - $first}]
+puts [format "check_clock_tree: %s: %d sinks, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
+  $mode $count $insertion $late_pin $first $early_pin $skew]
+
+set failures {}
+if {$unbuffered} {
+  lappend failures "$unbuffered sinks hang on the mux output: no tree is built"
+}
+if {$insertion > $max_insertion} {
+  lappend failures [format "insertion %.1f ps is over %.0f ps" $insertion $max_insertion]
+}
+if {$skew > $max_skew} {
+  lappend failures [format "skew %.1f ps is over %.0f ps" $skew $max_skew]
+}
+foreach failure $failures {
+  puts "check_clock_tree: $mode: FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "check_clock_tree: $mode: PASS"

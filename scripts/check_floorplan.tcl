@@ -1,0 +1,304 @@
+# Hold a placed database to the floorplan and scan targets of the flow
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/settings.tcl
+source $root/flow/scan_rules.tcl
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+}
+proc microns {value} { expr {double($value) / $::dbu} }
+proc area {box} { expr {[microns [$box dx]] * [microns [$box dy]]} }
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+
+# outline and keep-out
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+puts [format "check_floorplan: die %.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
+if {abs($width / $height - $aspect) > 0.01} {
+  fail "outline aspect [expr {$width / $height}], not $aspect"
+}
+if {[$keepout xMin] != [$die xMin] || [$keepout yMin] != [$die yMin]} {
+  fail "keep-out is not at the south-west corner"
+}
+if {abs([microns [$keepout xMax]] - $keepout_width_share * $width) > 0.5 ||
+    abs([microns [$keepout yMax]] - $keepout_height_share * $height) > 0.5} {
+  fail "keep-out [microns [$keepout xMax]] x [microns [$keepout yMax]] um is not a quarter of the width and a third of the height"
+}
+
+# utilization of the core less the keep-out, and of the whole core
+proc utilization {block} {
+  set cells 0.0
+  set macros 0.0
+  set slvt 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $size}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      set cells [expr {$cells + $size}]
+      incr count
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  return [list $cells $macros $count $slvt]
+}
+lassign [utilization $block] cells macros count slvt
+set core_area [area $core]
+set keepout_core_area [expr {[microns [expr {[$keepout xMax] - [$core xMin]}]] * [microns [expr {[$keepout yMax] - [$core yMin]}]]}]
+set free_area [expr {$core_area - $keepout_core_area}]
+set used [expr {100 * ($cells + $macros) / $free_area}]
+puts [format "check_floorplan: placed cells %.1f um2, SRAMs %.1f um2: %.1f%% of the core less the keep-out, %.1f%% of the core" \
+  $cells $macros $used [expr {100 * ($cells + $macros) / $core_area}]]
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  # The target holds at the floorplan, after scan replacement and before placement.
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $::env(FLOORPLAN_DB)
+  lassign [utilization [[$start getChip] getBlock]] start_cells start_macros
+  set start_used [expr {100 * ($start_cells + $start_macros) / $free_area}]
+  puts [format "check_floorplan: floorplan cells %.1f um2: %.1f%% of the core less the keep-out, %.1f%% of the core" \
+    $start_cells $start_used [expr {100 * ($start_cells + $start_macros) / $core_area}]]
+  if {abs($start_used - 100 * $utilization) > 1.0} {
+    fail [format "floorplan utilization %.1f%%, target %.0f%%" $start_used [expr {100 * $utilization}]]
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $count}]
+puts [format "check_floorplan: SLVT %d of %d cells, %.1f%%" $slvt $count $slvt_share]
+if {$slvt_share > 32.0} {
+  fail [format "SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
+# keep-out: no instance, no grid, signal wires only on M6 and M7
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout]} {
+    fail "instance [$inst getName] lies in the keep-out"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps $box $keepout]} {
+        fail "supply net [$net getName] has a wire in the keep-out"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni $signal_layers} {
+      fail "net [$net getName] is routed on $layer"
+    }
+    if {$layer ni $keepout_signal_layers && [overlaps [$shape getBox] $keepout]} {
+      fail "net [$net getName] crosses the keep-out on $layer"
+    }
+  }
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  if {[overlaps [$obstruction getBBox] $keepout]} {
+    lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] ne "ROUTING" || ![regexp {^M[0-9]$} $name]} continue
+  if {($name in $keepout_signal_layers) == ($name in $blocked)} {
+    fail "keep-out routing blockage on $name is [expr {$name in $blocked ? {present} : {missing}}]"
+  }
+}
+
+# pins by edge, none on an edge that the keep-out touches, signals on M1 to M7
+proc pin_edge {bterm} {
+  global die keepout
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return [expr {[$box yMin] < [$keepout yMax] ? "keep-out" : "west"}] }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return [expr {[$box xMin] < [$keepout xMax] ? "keep-out" : "south"}] }
+  return inside
+}
+foreach {side pins} [list west $west_pins east $east_pins north $north_pins] {
+  foreach pin $pins {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      fail "port $pin is missing"
+      continue
+    }
+    set edge [pin_edge $bterm]
+    if {$edge ne $side} {
+      fail "port $pin is on the $edge edge, not $side"
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ni $signal_layers} {
+          fail "port $pin is on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+set placed_pins [llength [concat $west_pins $east_pins $north_pins]]
+if {[llength [$block getBTerms]] - 2 != $placed_pins} {
+  fail "the block has [llength [$block getBTerms]] ports, the sides list $placed_pins and the two supplies"
+}
+
+# SRAM row: mirrored pairs from west to east, pins facing the shared channel
+proc pin_side {inst} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    lappend xs [lindex [$iterm getAvgXY] 1]
+  }
+  set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  set west 0
+  foreach x $xs {
+    if {$x < $middle} {
+      incr west
+    }
+  }
+  return [expr {$west == [llength $xs] ? "west" : $west == 0 ? "east" : "both"}]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pair $sram_pairs {
+    foreach name $pair {
+      if {[regexp "(^|/)$name/" [$inst getName]]} {
+        dict set macros $name $inst
+      }
+    }
+  }
+}
+set previous_east [$core xMin]
+foreach pair $sram_pairs {
+  lassign $pair west east
+  if {![dict exists $macros $west] || ![dict exists $macros $east]} {
+    fail "SRAM pair $pair is incomplete"
+    continue
+  }
+  set west_box [[dict get $macros $west] getBBox]
+  set east_box [[dict get $macros $east] getBBox]
+  if {[pin_side [dict get $macros $west]] ne "east" || [pin_side [dict get $macros $east]] ne "west"} {
+    fail "SRAM pair $pair does not face its pins into its channel"
+  }
+  if {[$west_box xMin] < $previous_east || [$east_box xMin] <= [$west_box xMax]} {
+    fail "SRAM pair $pair is out of order from west to east"
+  }
+  foreach box [list $west_box $east_box] {
+    if {[$core yMax] - [$box yMax] > 0.5 * $dbu} {
+      fail "SRAM pair $pair does not sit on the north edge"
+    }
+  }
+  puts [format "check_floorplan: %-22s channel %.3f um" $pair [microns [expr {[$east_box xMin] - [$west_box xMax]}]]]
+  set previous_east [$east_box xMax]
+}
+
+# scan chains, traced from scan_in to scan_out
+# Buffers and inverters that repair puts on a chain are passed through.
+proc chain_fanout {net} {
+  set nets [list $net]
+  set flops {}
+  set ports {}
+  foreach level {0 1 2 3 4} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend flops $cell
+        } elseif {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+          lappend next [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $flops $ports]
+}
+proc next_on_chain {net} {
+  lindex [chain_fanout $net] 0 0
+}
+proc reaches_port {net port} {
+  expr {$port in [lindex [chain_fanout $net] 1]}
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops [$inst getName]
+  }
+}
+set chained {}
+set lengths {}
+for {set i 0} {$i <= $core_chains} {incr i} {
+  set input [$block findBTerm "scan_in\[$i\]"]
+  set net [$input getNet]
+  set length 0
+  set previous ""
+  while {$net ne "NULL" && [set inst [next_on_chain $net]] ne ""} {
+    if {[dict exists $chained [$inst getName]]} {
+      fail "flop [$inst getName] is on two chains or on a loop"
+      break
+    }
+    if {$previous ne "" && [string match $sync_first_stage [$previous getName]] &&
+        [file dirname [$previous getName]] ne [file dirname [$inst getName]]} {
+      fail "chain $i continues from synchroniser stage [$previous getName] to [$inst getName]"
+    }
+    dict set chained [$inst getName] $i
+    incr length
+    set previous $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$length == 0} {
+    fail "chain $i is not stitched"
+    continue
+  }
+  if {![reaches_port $net "scan_out\[$i\]"]} {
+    fail "chain $i does not end on scan_out\[$i\]"
+  }
+  lappend lengths $length
+  puts "check_floorplan: chain $i has $length flops"
+}
+if {[llength $lengths] == $core_chains + 1} {
+  set core_lengths [lrange $lengths 0 end-1]
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $chain_balance} {
+    fail "core chains are not balanced: $core_lengths"
+  }
+}
+foreach name $scan_flops {
+  if {![dict exists $chained $name]} {
+    fail "scan flop $name is on no chain"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[scan_twin [[$inst getMaster] getName]] ne "" && ![is_unscanned [$inst getName]]} {
+    fail "flop [$inst getName] has no scan twin"
+  }
+}
+
+foreach failure $failures {
+  puts "check_floorplan: FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "check_floorplan: PASS"

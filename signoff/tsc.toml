@@ -1,0 +1,104 @@
+include = "signoff/tsc.limits.toml"
+design = "design.json"
+
+# rate modes and scan shift, from one SDC
+[[mode]]
+name = "func_a"
+sdc = ["constraints/tsc.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/tsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsc.sdc"]
+
+# hresetn is a synchronous AHB input, timed like the others
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func_a", "func_b"]
+input_ns = [0.0, 1.25]
+
+# scan ports in shift
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# In shift every register runs on scan_clk, so the functional ports take the
+# scan budget.
+[[timing.port]]
+name = ["adc_valid", "adc_data*", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["dout_valid", "dout_data*", "hreadyout", "hresp", "hrdata*", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# drivers and loads of every port, clocks too
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# The chip feeds the M9 mesh only at its bumps, one a rail every 50 um: VDD
+# from (25, 25) um and VSS from (50, 50) um. Bumps over the keep-out feed
+# nothing here.
+[power]
+sources.VDD = [
+  ["M9", 75.0, 25.0],
+  ["M9", 125.0, 25.0],
+  ["M9", 175.0, 25.0],
+  ["M9", 225.0, 25.0],
+  ["M9", 25.0, 75.0],
+  ["M9", 75.0, 75.0],
+  ["M9", 125.0, 75.0],
+  ["M9", 175.0, 75.0],
+  ["M9", 225.0, 75.0],
+  ["M9", 25.0, 125.0],
+  ["M9", 75.0, 125.0],
+  ["M9", 125.0, 125.0],
+  ["M9", 175.0, 125.0],
+  ["M9", 225.0, 125.0],
+]
+sources.VSS = [
+  ["M9", 100.0, 50.0],
+  ["M9", 150.0, 50.0],
+  ["M9", 200.0, 50.0],
+  ["M9", 250.0, 50.0],
+  ["M9", 50.0, 100.0],
+  ["M9", 100.0, 100.0],
+  ["M9", 150.0, 100.0],
+  ["M9", 200.0, 100.0],
+  ["M9", 250.0, 100.0],
+  ["M9", 50.0, 150.0],
+  ["M9", 100.0, 150.0],
+  ["M9", 150.0, 150.0],
+  ["M9", 200.0, 150.0],
+  ["M9", 250.0, 150.0],
+]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for SDFH after the floorplan and stitched into eight chains after global placement"

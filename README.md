@@ -1,0 +1,100 @@
+# Jena-TSC
+
+Jena-TSC is the timing-skew correction and calibration back end of a
+four-channel, 4 GS/s time-interleaved ADC. Every core clock it takes four
+12-bit samples and returns four corrected 16-bit samples 12 cycles later,
+through a two-rate multivariate polynomial reconstructor whose fixed
+subfilters are shared by all channels and weighted by per-channel skew
+values. In the background it captures 1,024-sample blocks, transforms them
+with a windowed in-place FFT, averages power and tone-referenced bins, finds
+the strongest tones and their interleaving images, and updates the skew
+values. A 32-bit AHB-Lite slave configures it. The block is one flat level,
+`tsc`, in ASAP7 with eight SRAMs, and runs from either of two converter clocks
+(1.0 GHz in mode A, 750 MHz in mode B) through a glitch-free mux.
+
+![Placed tsc, cells coloured by unit](doc/images/tsc_placed.png)
+
+The picture shows the placed trial netlist (run `2026-12-21-placement`):
+SRAM row along the north edge, the keep-out of the sample-clock PLL at the
+south-west corner, the correction path in blue, the FFT in orange, the
+averager in green, the spur search and estimator in light green and teal,
+and the loop filter in purple.
+
+**Status: not signed off.** The design is placed, not yet routed. The
+bench, model and simulation figures below come from commit `413f6e8`. The
+placement figures come from run `2026-12-21-placement`, made on the
+three-term netlist just before `TERMS` became 2.
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | placed, before the tree: WNS -9.5 ps, TNS -73.7 ps | `2026-12-21-placement` |
+| core clock, mode B | 750 MHz at SS, 40 ps | placed, before the tree: WNS +313.8 ps | `2026-12-21-placement` |
+| scan shift | 100 MHz | placed, before the tree: WNS +730.3 ps | `2026-12-21-placement` |
+| hold at SS and FF | 8 ps uncertainty | not measured before the tree | open |
+| latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
+| throughput | 4 samples a clock | 4.000 | bench `test=workload` |
+| core tree skew, each rate mode | at most 80 ps | no tree built yet | open |
+| core tree insertion, each rate mode | at most 350 ps | no tree built yet | open |
+| rate switch: shortest core clock phase | at least 500 ps | 500.0 ps (a whole `clk_a` half period) | `scripts/run_switch_sim` |
+| rate switch: output back | within 64 cycles | 26 cycles | `scripts/run_switch_sim` |
+| SLVT share | at most 32% of cells | 37% at synthesis | open |
+| starting utilization | 53% | 52.9% of the core less the keep-out (48.6% of the core) | floorplan |
+| static IR drop | 3% per rail | not run (no routed design) | open |
+| size | about 50,000 placed cells | 66,205 cells at synthesis with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
+
+## What is closed and what is open
+
+Closed: the specification, the reference model, the full RTL, the testbench
+(twelve runs, all passing, with mutants caught at 26 of 30 and 17 of 20),
+the rate-switch simulation, the four-state reset simulation, and placement
+at the placement timing goal in all three modes.
+
+Open, each listed in `signoff/pending` or `tb/pending` with its figure:
+
+- Size. `TERMS` is 2, the value nearest the planned 50,000 cells, and the
+  design still synthesises to 66,205. The background engine alone takes about
+  45,000. With two terms the correction meets the 12-bit floor only up to
+  0.22 of Nyquist; three terms reach 0.40 and four reach 0.80.
+- Clock tree, routing, GDS and every sign-off check after placement: not yet
+  run. The clock-tree trial of the plan review (R6) has not been run.
+- SLVT share: 31.6% of the cells at synthesis with two terms, just under the
+  32% limit, with no margin left for repair.
+- Scan flush: the chains are stitched in the flow, but the shift simulation
+  through every chain is not written yet.
+
+## Using the repository
+
+Tools: the `signoff` command installed on this machine (the project's
+sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform and fakeram macros, OpenROAD, Yosys
+with `read_slang`, Verilator, Icarus Verilog, and Python 3 with NumPy.
+
+Test command (what CI runs):
+
+    make ci
+
+It runs `signoff run signoff/tsc.toml --only lock,design,bench,mutants`, the flow
+through global placement and scan stitching with its constraint, macro and
+supply checks, `signoff run --early` on the globally placed database, and the
+project's floorplan check.
+
+Other targets:
+
+| target | does |
+|---|---|
+| `make model` | designs the filter, writes `rtl/tsc_coeff_pkg.sv`, runs the filter and loop checks |
+| `make cases` | writes the bench's cases into `tests/cases/` from the model |
+| `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
+| `make switch-sim` | the rate-switch simulation |
+| `make reset-sim` | the four-state reset simulation |
+| `make picture` | the layout picture above |
+
+Build results go to `build/`, which is not committed.
+
+## Documents
+
+- `doc/specification.rst`: the plan, with its floorplan and clocking
+- `doc/interface.rst`: ports, registers, resets and collisions
+- `doc/design_review.rst`: the findings of the plan reviews and their covers
+- `doc/verification.rst`: the project's own simulations
+- `runs/`: the table of runs and a record of each run that decided something
