@@ -20,8 +20,8 @@ repair. The last run of that netlist gave:
    check_floorplan: PASS
 
 An earlier run of the same flow on the first netlist missed func_a by 9.5 ps
-(TNS -73.7 ps, 20 endpoints), all on the path from the AHB register file to
-its read data. That is within the placement goal of 5% of the period.
+(TNS -73.7 ps, 20 endpoints), within the placement goal of 5% of the period.
+Its path report was overwritten by the later run and was not kept.
 
 Timing is at SS with 5% OCV and the locked uncertainties, with ideal clocks
 (the tree comes later), so hold is not judged. The SLVT count in that run's
