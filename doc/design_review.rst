@@ -48,7 +48,7 @@ First review
      - With an LVT mux path (about 122 ps), a 50 ps trunk and a stock tree of 260 to 300 ps, insertion is 410 to 470 ps against 350 ps.
      - high
      - Every cell from the pin to the tree root is SLVT, the trunk to the core centre is our own on upper layers, and the tree gets about 210 ps. The floorplan is not frozen before a tree trial measures it.
-     - clock tree trial on the placed netlist, with the skew and insertion script in ``func_a`` and ``func_b``
+     - open: the clock tree trial on the placed netlist, with the skew and insertion script in ``func_a`` and ``func_b``, has not been run
    * - R7
      - The locked cell ceiling of 100,000 lets 150,000 synthesised cells pass, and there is no bound on clock latency or skew.
      - medium
@@ -58,12 +58,12 @@ First review
      - The LVT mux path's rise and fall delays leave a 487 ps low phase in every cycle of a 50% clock, switch or not.
      - medium
      - The switch is judged at the mux output with the kit cells' functional models. The distortion that the cells add in every cycle is kept small by balanced SLVT cells and reported from timing at every corner.
-     - rate-switch simulation; rise and fall latency at the mux output in the run record
+     - rate-switch simulation (passes); open: the rise and fall latency at the mux output needs the built tree
    * - R9
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium
      - The drop analysis is fed only at the chip's bump points, one a rail every 50 um on the M9 mesh, and the mesh is densest over the SRAM row.
-     - ``signoff`` check ir with those sources
+     - open: ``signoff`` check ir with those sources, once the design is routed
    * - R10
      - The plan's 53% over the core less the keep-out reads 48.5% as the sign-off utilisation, which divides by the whole core.
      - low
@@ -73,7 +73,7 @@ First review
      - A switch during block 3's FFT flagged nothing, old-rate data finished the set, and the new mode's first list used a reference bin from the old rate.
      - high
      - A switch aborts the whole background chain, flags every block in flight and any pending load, tags estimates with their mode, and takes the reference from a list made in the new mode.
-     - bench runs ``test=switch_ab`` and ``test=switch_ba``
+     - bench runs ``test=switch_ab`` and ``test=switch_ba``, one for each stage of the chain; rate-switch simulation
    * - R12
      - In mode B under load, ``hresetn`` alone returned the rate bit to A, switched the core to ``clk_a`` and let corrupt samples out.
      - high
@@ -116,7 +116,7 @@ Second review
      - For a reference tone above bin 256 the plan's mirrored bins (256 - b, 512 - b) are the wrong ones, so an alternating skew pattern reads as zero.
      - high
      - For each m of 1, 2 and 3 the image lies at c = (b + 256m) mod 1024. It is direct at c when c is below 512, and mirrored at 1024 - c otherwise.
-     - model check ``reference_above_256``
+     - model check ``reference_above_256`` (with four terms: with two, the band ends at bin 112 and such a reference is refused, model check ``reference_above_band``)
    * - R18
      - When the reference tone disappears, the loop integrates noise at the old reference bin and moves the weights by about 0.025 in one update.
      - medium
@@ -126,4 +126,4 @@ Second review
      - The behaviour across a gap in ``adc_valid`` was undefined: either the latency grows past 13 or groups are filtered with invalid neighbours and still marked valid. Capture had the same conflict.
      - medium
      - A gap is elapsed sample time. The window advances every clock, an invalid group enters as zeros, and an output is valid only when its whole filter span was valid. A capture block that meets a gap is restarted.
-     - bench run ``test=gaps``
+     - bench run ``test=gaps``, which also checks that no capture block completes across the gaps

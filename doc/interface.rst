@@ -119,6 +119,12 @@ address    name                access  fields
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``.
 
+``LOAD_DONE`` and ``STATUS`` bit 3 are set by the loop's own weight loads,
+not by the bank load that ends a rate switch. A skew write is clamped to
+plus or minus 31,457 before it is stored. ``WEIGHT`` registers of terms that
+are not built (t of ``TERMS`` and above) and list entries that hold no tone
+read zero.
+
 Writing ``RATE_B`` starts a rate switch when it differs from the rate in use.
 Writing a skew register of the mode in use loads new weights at the next
 capture block boundary, or at once when ``LOOP_EN`` is clear. The twiddle
