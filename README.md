@@ -61,6 +61,9 @@ Open, each listed in `signoff/pending` or `tb/pending` with its figure:
   32% limit, with no margin left for repair.
 - Scan flush: the chains are stitched in the flow, but the shift simulation
   through every chain is not written yet.
+- A converter that does not follow a rate switch is not detected. Software
+  must move the converter to the new clock before it writes `RATE_B`; the
+  block then discards the groups of the first 8 cycles (review finding R14).
 
 ## Using the repository
 
