@@ -22,6 +22,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Constants must cross module boundaries: the shared carry-save tree takes the
+# multipliers' constant rows as inputs, and without this it keeps a full adder
+# for each of them (73,089 cells against 65,397).
+export SYNTH_OPT_HIER = 1
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \

@@ -29,3 +29,9 @@ over the plan because of the background engine, which is listed as open.
 After the change all twelve bench runs and every case of
 ``model/check_loop.py`` pass. The mode-B switch tone of the bench was moved
 from bin 140 to bin 107, inside the new band.
+
+Later the three copies of the carry-save tree became one shared module. With
+every module kept, that cost 7,700 cells (73,089), because the multipliers'
+constant rows entered the tree as inputs and each kept a full adder.
+``SYNTH_OPT_HIER`` lets Yosys carry constants across module boundaries, and
+the same RTL then gave 65,397 cells, 19,736 of them SLVT (30.2%).

@@ -41,6 +41,17 @@ is not judged yet. Cells count standard cells without taps and fill.
      - not routed
      - not routed
      - see record
+   * - ``2026-12-21-terms``, shared tree
+     - ``41654ee``
+     - synthesis
+     - 2
+     - 73,089, then 65,397 with ``SYNTH_OPT_HIER``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 13,100 with SRAMs
    * - ``2026-12-21-placement``
      - ``1bf3e8f`` to ``73d3271``, working tree
      - detailed placement and repair

@@ -40,7 +40,7 @@ three-term netlist just before `TERMS` became 2.
 | SLVT share | at most 32% of cells | 37% at synthesis | open |
 | starting utilization | 53% | 52.9% of the core less the keep-out (48.6% of the core) | floorplan |
 | static IR drop | 3% per rail | not run (no routed design) | open |
-| size | about 50,000 placed cells | 66,205 cells at synthesis with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
+| size | about 50,000 placed cells | 65,397 cells at synthesis with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
 
 ## What is closed and what is open
 
@@ -52,13 +52,14 @@ at the placement timing goal in all three modes.
 Open, each listed in `signoff/pending` or `tb/pending` with its figure:
 
 - Size. `TERMS` is 2, the value nearest the planned 50,000 cells, and the
-  design still synthesises to 66,205. The background engine alone takes about
+  design still synthesises to 65,397. The background engine alone takes about
   45,000. With two terms the correction meets the 12-bit floor only up to
   0.22 of Nyquist; three terms reach 0.40 and four reach 0.80.
 - Clock tree, routing, GDS and every sign-off check after placement: not yet
   run. The clock-tree trial of the plan review (R6) has not been run.
-- SLVT share: 31.6% of the cells at synthesis with two terms, just under the
-  32% limit, with no margin left for repair.
+- SLVT share: 30.2% of the cells at synthesis with two terms, under the 32%
+  limit but with little margin for repair, and not yet measured after
+  placement.
 - Scan flush: the chains are stitched in the flow, but the shift simulation
   through every chain is not written yet.
 - A converter that does not follow a rate switch is not detected. Software
