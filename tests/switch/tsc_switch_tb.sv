@@ -330,8 +330,9 @@ module tsc_switch_tb;
   // weights from a skew bank, as the loop filter computes them
   function automatic logic [TERMS*64-1:0] weights_of(input logic [15:0] bank [4]);
     longint s [4];
-    longint w1 [4];
-    longint delta [4];
+    longint mean_free [4];
+    longint a [4];
+    longint b [4];
     longint total = 0;
     longint row [4][4];
     logic [TERMS*64-1:0] packed_weights;
@@ -344,14 +345,15 @@ module tsc_switch_tb;
       total += s[k];
     end
     for (int k = 0; k < 4; k++) begin
-      w1[k] = (4 * s[k] - total + 4) >>> 3;
-      delta[k] = s[(k + 1) % 4] - s[(k + 3) % 4];
+      mean_free[k] = 4 * s[k] - total;
+      a[k] = mean_free[k] >>> 7;
+      b[k] = (s[(k + 1) % 4] - s[(k + 3) % 4]) >>> 5;
     end
     for (int k = 0; k < 4; k++) begin
-      row[0][k] = w1[k];
-      row[1][k] = (w1[k] * w1[k] + (1 << 14)) >>> 15;
-      row[2][k] = (w1[k] * w1[(k + 2) % 4] + (1 << 14)) >>> 15;
-      row[3][k] = (w1[k] * delta[k] + (1 << 15)) >>> 16;
+      row[0][k] = mean_free[k] >>> 3;
+      row[1][k] = (a[k] * a[k] + 64) >>> 7;
+      row[2][k] = (a[k] * a[(k + 2) % 4] + 64) >>> 7;
+      row[3][k] = (a[k] * b[k] + 64) >>> 7;
     end
     for (int t = 0; t < TERMS; t++)
       for (int k = 0; k < 4; k++)
