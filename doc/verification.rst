@@ -16,8 +16,31 @@ Sign-off testbench
 
 The testbench in ``tb/`` is written from the interface specification and
 is run by the sign-off command on the RTL, on the netlists and under
-mutants. It sees the block only at its ports. Its runs and what each of them
-covers are listed with the sign-off configuration.
+mutants. It sees the block only at its ports, compares every valid output group
+with the reference model's expected output from ``tests/cases/``, and has
+twelve runs, all of them in ``design.json``:
+
+=============================  ==================================================================
+run                            checks
+=============================  ==================================================================
+``test=workload``              mode A at 1.0 GHz, every group valid, bank A weights, bit-exact output; prints the throughput and latency figures
+``test=func_b``                mode B at 750 MHz after the software switch sequence, bit-exact output
+``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps
+``test=registers``             the register map, ERROR cases, back-to-back transfers, ``irq`` and the collisions of the interface specification
+``test=core_reset``            core reset in mid-traffic and in mode B, the first access and first sample after it, the twiddle table kept
+``test=ahb_reset``             ``hresetn`` alone in mode B with writes and a read in flight, and a read in the first cycle after it
+``test=calibration``           alternating skews with a tone between bins, the guard band, a two-tone list, the reference choice with images present, a set of 20 blocks
+``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load
+=============================  ==================================================================
+
+The mutants of the sign-off command are caught at 26 of 30 in the full draw
+and 17 of 20 in control logic. The survivors change nothing at the ports
+under the stated clocks and resets: the interlock term of ``request_b``
+matters only if ``clk_a`` were slower than ``clk_b``, and the others are
+redundant terms (the reset of ``span_valid``, the clear of ``settle_count``,
+an empty-entry test in the spur search, the FFT exponent after an abort, the
+mode tag taken at the end of an estimate). They are weaknesses of the bench
+only in that no port test can reach them.
 
 Rate-switch simulation
 ----------------------
@@ -105,10 +128,7 @@ for 150 ps while it is stopped in the first switch of every run, and
 Last results
 ~~~~~~~~~~~~
 
-Run on commit a8c4fbb with the correction path (``tsc_coeff_pkg``,
-``tsc_correction``, ``tsc_input``, ``tsc_window``, ``tsc_filter_lane``,
-``tsc_weight_calc``, ``tsc_weight_mult``, ``tsc_output``) still uncommitted
-in the working tree. The result line was::
+Run on commit ``620f583``. The result line was::
 
    SWITCH SIM PASS: 204 switches and 144 core resets in mode B at 12 clock
    offsets; shortest phase A>B 500.0 ps, B>A 500.0 ps, across resets 500.0 ps,
@@ -197,35 +217,11 @@ at the end.
 Last results
 ~~~~~~~~~~~~
 
-On commit a8c4fbb with the same working tree the script fails, because
-Icarus 13 cannot build the RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - construct
-     - what Icarus 13 does
-   * - the 24 unpacked array localparams of ``tsc_coeff_pkg``, used outside it as ``SYMMETRY[t]``, ``Z_BITS[0]``, ``Z_BITS[TERM]``, ``WEIGHT_DROP[TERM]`` and ``BAND_PERCENT[TERMS-2]``
-     - ``sorry: unpacked array parameters are not supported yet``
-   * - ``tsc_window``: ``groups[0]``, ``groups[1]``, ``valid[0]`` and ``valid[1]`` assigned continuously, the rest of each vector in ``always_ff``
-     - ``Cannot perform procedural assignment to part select ... because it is also continuously assigned``
-   * - ``tsc_output``: ``products[k][t]``, two loop indices into a packed port
-     - ``A reference to a net or variable (`k') is not allowed in a constant expression``, then iverilog crashes
-   * - ``tsc_filter_lane``: ``assign tree[0][ROWS-1] = SB'(sum_constant(s))``
-     - compiles, but ``vvp`` crashes with a segmentation fault before time zero
-
-A packed array parameter is not supported either, so the package needs
-functions or flat vectors. The last three were found on a scratch copy of
-the RTL in which the constructs above each of them had been rewritten by
-hand, keeping their function. On that copy, with all four rewritten (the
-last by holding ``sum_constant(s)`` in a ``localparam``), the bench
-passed::
+On commit ``cd0a86d`` the script passed::
 
    RESET SIM PASS: 44 outputs and controls judged 2922 times from 10.666 ns
    to 579.500 ns, after a 10.666 ns reset from power-up
 
-and on the same copy ``--early`` failed on unknown outputs and controls at
-0 ns, and ``--force-x`` failed on ``dout_valid`` unknown at 174.5 ns, both
-with exit code 1. That is not a result for the RTL itself: the reset
-simulation stands as failed until the RTL builds in Icarus as it is.
+Earlier, on a scratch copy of the RTL, ``--early`` failed on unknown outputs
+and controls at 0 ns, and ``--force-x`` failed on ``dout_valid`` unknown at
+174.5 ns, both with exit code 1.
