@@ -48,7 +48,7 @@ First review
      - With an LVT mux path (about 122 ps), a 50 ps trunk and a stock tree of 260 to 300 ps, insertion is 410 to 470 ps against 350 ps.
      - high
      - Every cell from the pin to the tree root is SLVT, the trunk to the core centre is our own on upper layers, and the tree gets about 210 ps. The floorplan is not frozen before a tree trial measures it.
-     - open: the clock tree trial on the placed netlist, with the skew and insertion script in ``func_a`` and ``func_b``, has not been run
+     - clock tree trial on the placed netlist with the skew and insertion script: a stock tree missed (473 ps, 97 ps); open until our own trunk is built
    * - R7
      - The locked cell ceiling of 100,000 lets 150,000 synthesised cells pass, and there is no bound on clock latency or skew.
      - medium

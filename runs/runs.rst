@@ -63,3 +63,14 @@ is not judged yet. Cells count standard cells without taps and fill.
      - not routed
      - not routed
      - die 228.096 x 142.560
+   * - ``2026-12-21-tree-trial``
+     - working tree before ``1bf3e8f``
+     - stock clock tree, scratch
+     - 3
+     - 88,277
+     - tree: 473 ps insertion, 97 ps skew
+     - not timed
+     - not judged
+     - not routed
+     - not routed
+     - not recorded

@@ -33,11 +33,11 @@ three-term netlist just before `TERMS` became 2.
 | hold at SS and FF | 8 ps uncertainty | not measured before the tree | open |
 | latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
 | throughput | 4 samples a clock | 4.000 | bench `test=workload` |
-| core tree skew, each rate mode | at most 80 ps | no tree built yet | open |
-| core tree insertion, each rate mode | at most 350 ps | no tree built yet | open |
+| core tree skew, each rate mode | at most 80 ps | 97 ps in a stock-tree trial, no trunk of our own | open: `2026-12-21-tree-trial` |
+| core tree insertion, each rate mode | at most 350 ps | 473 ps in the same trial | open: `2026-12-21-tree-trial` |
 | rate switch: shortest core clock phase | at least 500 ps | 500.0 ps (a whole `clk_a` half period) | `scripts/run_switch_sim` |
 | rate switch: output back | within 64 cycles | 26 cycles | `scripts/run_switch_sim` |
-| SLVT share | at most 32% of cells | 37% at synthesis | open |
+| SLVT share | at most 32% of cells | 0.1% placed (38 of 71,562 cells) | placement of the 73,089-cell netlist, before `SYNTH_OPT_HIER` |
 | starting utilization | 53% | 52.9% of the core less the keep-out (48.6% of the core) | floorplan |
 | static IR drop | 3% per rail | not run (no routed design) | open |
 | size | about 50,000 placed cells | 65,397 cells at synthesis with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
@@ -55,11 +55,14 @@ Open, each listed in `signoff/pending` or `tb/pending` with its figure:
   design still synthesises to 65,397. The background engine alone takes about
   45,000. With two terms the correction meets the 12-bit floor only up to
   0.22 of Nyquist; three terms reach 0.40 and four reach 0.80.
-- Clock tree, routing, GDS and every sign-off check after placement: not yet
-  run. The clock-tree trial of the plan review (R6) has not been run.
-- SLVT share: 30.2% of the cells at synthesis with two terms, under the 32%
-  limit but with little margin for repair, and not yet measured after
-  placement.
+- Clock tree: a trial with the stock tree builder missed both budgets (473 ps
+  insertion, 97 ps skew). Our own trunk from the mux to the core centre is
+  not built yet.
+- Routing, GDS, hand-off views and every sign-off check after placement: not
+  yet run.
+- SLVT share: the floorplan stage moves synthesis's SLVT cells to LVT and
+  repair brings back only what timing needs; a placed two-term design held 38
+  SLVT cells of 71,562. Not yet measured after a tree and routing.
 - Scan flush: the chains are stitched in the flow, but the shift simulation
   through every chain is not written yet.
 - A converter that does not follow a rate switch is not detected. Software
