@@ -74,3 +74,14 @@ is not judged yet. Cells count standard cells without taps and fill.
      - not routed
      - not routed
      - not recorded
+   * - ``2026-12-21-placement-2``
+     - ``cd0a86d``
+     - detailed placement and repair
+     - 2
+     - 65,397 synthesised, 63,411 placed
+     - -4.8 / +318.5 / +775.3
+     - -12.6
+     - not judged
+     - not routed
+     - not routed
+     - die 217.944 x 136.080

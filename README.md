@@ -14,22 +14,23 @@ values. A 32-bit AHB-Lite slave configures it. The block is one flat level,
 
 ![Placed tsc, cells coloured by unit](doc/images/tsc_placed.png)
 
-The picture shows the placed trial netlist (run `2026-12-21-placement`):
-SRAM row along the north edge, the keep-out of the sample-clock PLL at the
-south-west corner, the correction path in blue, the FFT in orange, the
-averager in green, the spur search and estimator in light green and teal,
-and the loop filter in purple.
+The picture shows the placed design of 65,397 synthesised cells (run
+`2026-12-21-placement-2`): the SRAM row along the north edge, the keep-out
+of the sample-clock PLL at the south-west corner, the correction path in
+blue, the FFT and capture in orange, the averager in green, the spur search
+in light green, the estimator in teal, the loop filter in purple and the
+register file in red.
 
 **Status: not signed off.** The design is placed, not yet routed. The
-bench, model and simulation figures below come from commit `413f6e8`. The
-placement figures come from run `2026-12-21-placement`, made on the
-three-term netlist just before `TERMS` became 2.
+figures below come from the RTL and flow of commit `cd0a86d` (the switch
+simulation from `620f583`, whose only change is to its own testbench),
+unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | placed, before the tree: WNS -9.5 ps, TNS -73.7 ps | `2026-12-21-placement` |
-| core clock, mode B | 750 MHz at SS, 40 ps | placed, before the tree: WNS +313.8 ps | `2026-12-21-placement` |
-| scan shift | 100 MHz | placed, before the tree: WNS +730.3 ps | `2026-12-21-placement` |
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | placed, before the tree: WNS -4.8 ps, TNS -12.6 ps (5 averager endpoints) | `2026-12-21-placement-2` |
+| core clock, mode B | 750 MHz at SS, 40 ps | placed, before the tree: WNS +318.5 ps | `2026-12-21-placement-2` |
+| scan shift | 100 MHz | placed, before the tree: WNS +775.3 ps | `2026-12-21-placement-2` |
 | hold at SS and FF | 8 ps uncertainty | not measured before the tree | open |
 | latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
 | throughput | 4 samples a clock | 4.000 | bench `test=workload` |
@@ -37,8 +38,8 @@ three-term netlist just before `TERMS` became 2.
 | core tree insertion, each rate mode | at most 350 ps | 473 ps in the same trial | open: `2026-12-21-tree-trial` |
 | rate switch: shortest core clock phase | at least 500 ps | 500.0 ps (a whole `clk_a` half period) | `scripts/run_switch_sim` |
 | rate switch: output back | within 64 cycles | 26 cycles | `scripts/run_switch_sim` |
-| SLVT share | at most 32% of cells | 0.1% placed (38 of 71,562 cells) | placement of the 73,089-cell netlist, before `SYNTH_OPT_HIER` |
-| starting utilization | 53% | 52.9% of the core less the keep-out (48.6% of the core) | floorplan |
+| SLVT share | at most 32% of cells | 0.1% placed (75 of 63,411 cells) | `2026-12-21-placement-2` |
+| starting utilization | 53% | 52.6% of the core less the keep-out (48.3% of the core) | `2026-12-21-placement-2` |
 | static IR drop | 3% per rail | not run (no routed design) | open |
 | size | about 50,000 placed cells | 65,397 cells at synthesis with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
 
@@ -47,7 +48,7 @@ three-term netlist just before `TERMS` became 2.
 Closed: the specification, the reference model, the full RTL, the testbench
 (twelve runs, all passing, with mutants caught at 26 of 30 and 17 of 20),
 the rate-switch simulation, the four-state reset simulation, and placement
-at the placement timing goal in all three modes.
+within the placement timing goal (5% of the period) in all three modes.
 
 Open, each listed in `signoff/pending` or `tb/pending` with its figure:
 
@@ -61,8 +62,8 @@ Open, each listed in `signoff/pending` or `tb/pending` with its figure:
 - Routing, GDS, hand-off views and every sign-off check after placement: not
   yet run.
 - SLVT share: the floorplan stage moves synthesis's SLVT cells to LVT and
-  repair brings back only what timing needs; a placed two-term design held 38
-  SLVT cells of 71,562. Not yet measured after a tree and routing.
+  repair brings back only what timing needs; the placed design holds 75 SLVT
+  cells of 63,411. Not yet measured after a tree and routing.
 - Scan flush: the chains are stitched in the flow, but the shift simulation
   through every chain is not written yet.
 - A converter that does not follow a rate switch is not detected. Software
