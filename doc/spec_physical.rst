@@ -7,7 +7,9 @@ below it.
 
 The floorplan script derives every size below from the synthesised netlist,
 so the figures change with the RTL until the outline is frozen at RTL freeze.
-The ones given here come from the netlist of 76,841 cells with three terms.
+The ones given here come from a two-term netlist of 73,089 cells. The
+committed design synthesises to 65,397 cells and gets a die of 217.944 x
+136.080 um by the same rules (run record Placement of the two-term design).
 SRAM timing and power rest on the kit's typical-only fakeram views, so any
 figure that depends on them is an estimate.
 
@@ -22,11 +24,11 @@ core and therefore reads lower for the same outline.
 =======================================  ============
 quantity                                 value
 =======================================  ============
-cells at synthesis, LEF area             9,353 um2
-scan replacement, 6,103 flops            +445 um2
-cells after scan replacement             9,798 um2
+cells at synthesis, LEF area             9,166 um2
+scan replacement, 5,715 flops            +417 um2
+cells after scan replacement             9,583 um2
 SRAMs, 7 x 16.72 x 42 + 8.36 x 42 um     5,267 um2
-core less keep-out                       28,444 um2
+core less keep-out                       28,243 um2
 =======================================  ============
 
 The core is inset by 2.16 um (eight rows) on every side. With the die width
@@ -38,12 +40,13 @@ rows and the core width up to four sites.
 ==================  ===================  =============================
 item                size (um)            note
 ==================  ===================  =============================
-die                 228.096 x 142.560    aspect 1.600
-core                223.776 x 138.240    from (2.160, 2.160)
-keep-out            57.078 x 47.520      from the die's origin
+die                 227.448 x 142.020    aspect 1.602
+core                223.128 x 137.700    from (2.160, 2.160)
+keep-out            56.862 x 47.520      from the die's origin
 ==================  ===================  =============================
 
-These give 53.0% of the core less the keep-out and 48.7% of the whole core.
+These give 52.6% of the core less the keep-out and 48.3% of the whole core,
+the rounding keeping the figure at or below the target.
 Taps, port buffers, repair and the clock tree come on top.
 
 Keep-out
@@ -65,17 +68,17 @@ that each pair faces its pins into a shared channel: the west SRAM of a pair
 is mirrored (MY) and the east one is not (R0). Pairs sit 2.16 um apart, back
 to back, and the row keeps 4.32 um from the core edge at both ends. The
 channels take what the SRAMs leave of the core width,
-(223.776 - 2 x 4.32 - 3 x 2.16 - 125.40) / 4 = 20.790 um each, rounded down
-to the site. The row's top lies on the core's top edge, and its bottom (98.400 um)
+(223.128 - 2 x 4.32 - 3 x 2.16 - 125.40) / 4 = 20.628 um each, rounded down
+to the site. The row's top lies on the core's top edge, and its bottom (97.824 um)
 on the M4 track grid, so that the SRAM pins land on tracks.
 
 =====  ===============  ===============  ============  ============
 pair   west SRAM (MY)   east SRAM (R0)   west x (um)   east x (um)
 =====  ===============  ===============  ============  ============
-1      ``u_avg_even``   ``u_avg_odd``    6.576         44.086
-2      ``u_avg_pow``    ``u_twiddle``    62.966        100.476
-3      ``u_fft0``       ``u_fft1``       110.996       148.506
-4      ``u_cap0``       ``u_cap1``       167.386       204.896
+1      ``u_avg_even``   ``u_avg_odd``    6.576         43.924
+2      ``u_avg_pow``    ``u_twiddle``    62.804        100.152
+3      ``u_fft0``       ``u_fft1``       110.672       148.020
+4      ``u_cap0``       ``u_cap1``       166.900       204.248
 =====  ===============  ===============  ============  ============
 
 The script finds the SRAMs by their master and tells them apart by the
@@ -155,7 +158,7 @@ tree below the trunk                           210
 =============================================  ===========
 
 A first trial with the stock tree builder (SLVT buffers, clock wires
-estimated on M5), on an earlier placed netlist of 84,447 cells, gave 473 ps of
+estimated on M5), on an earlier placed netlist of 88,277 cells, gave 473 ps of
 insertion and 97 ps of skew in both modes. The budget therefore needs the
 trunk of our own, and the outline stays open until a tree meets it.
 
@@ -218,7 +221,7 @@ output, so every stage inverts.
 =======  ======  ==========
 chain    domain  flops
 =======  ======  ==========
-0 to 6   core    857 or 858
+0 to 6   core    802 or 803
 7        AHB     100
 =======  ======  ==========
 
