@@ -50,7 +50,7 @@ Closed: the specification, the reference model, the full RTL, the testbench
 the rate-switch simulation, the four-state reset simulation, and placement
 within the placement timing goal (5% of the period) in all three modes.
 
-Open, each listed in `signoff/pending` or `tb/pending` with its figure:
+Open (size, clock tree and scan flush also stand in `signoff/pending`):
 
 - Size. `TERMS` is 2, the value nearest the planned 50,000 cells, and the
   design still synthesises to 65,397. The background engine alone takes about
