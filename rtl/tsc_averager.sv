@@ -65,8 +65,8 @@ module tsc_averager
   // a reference above the correction filter's band would drive the skew the wrong way
   localparam int REF_LIMIT = tsc_coeff_pkg::band_percent(TERMS) * 512 / 100;
 
-  // pass schedule: bin k is issued at step 1+k and its contribution sits in stage D at step FIRST_SUM+k
-  localparam int FIRST_SUM = BIN_READ_LATENCY + 5;
+  // pass schedule: bin k is issued at step 1+k and its contribution sits in stage E at step FIRST_SUM+k
+  localparam int FIRST_SUM = BIN_READ_LATENCY + 6;
   localparam int BINS_ISSUED = 512;
   localparam int LAST_ISSUE = BINS_ISSUED;
   localparam int LAST_DATA = BINS_ISSUED + BIN_READ_LATENCY;
@@ -430,28 +430,58 @@ module tsc_averager
     end
   end
 
-  // stage C: power and cross products, the latter scaled back to the reference's own size
-  logic signed [32:0] square_sum;
+  // stage C: partial sums of the squares and the four cross products
+  logic signed [25:0] re_ref_re_sum;
+  logic signed [25:0] im_ref_im_sum;
+  logic signed [25:0] im_ref_re_sum;
+  logic signed [25:0] re_ref_im_sum;
+  logic signed [32:0] re_square_sum;
+  logic signed [32:0] im_square_sum;
   logic signed [25:0] re_ref_re;
   logic signed [25:0] im_ref_im;
   logic signed [25:0] im_ref_re;
   logic signed [25:0] re_ref_im;
+  logic        [31:0] re_square;
+  logic        [31:0] im_square;
+  logic               c_mirror;
+
+  assign re_square_sum = $signed({2'd0, re_hh, 16'd0}) + $signed({{7{re_hl[16]}}, re_hl, 9'd0}) + $signed({17'd0, re_ll});
+  assign im_square_sum = $signed({2'd0, im_hh, 16'd0}) + $signed({{7{im_hl[16]}}, im_hl, 9'd0}) + $signed({17'd0, im_ll});
+
+  assign re_ref_re_sum = {re_ref_re_high[16], re_ref_re_high, 8'd0} + 26'(re_ref_re_low);
+  assign im_ref_im_sum = {im_ref_im_high[16], im_ref_im_high, 8'd0} + 26'(im_ref_im_low);
+  assign im_ref_re_sum = {im_ref_re_high[16], im_ref_re_high, 8'd0} + 26'(im_ref_re_low);
+  assign re_ref_im_sum = {re_ref_im_high[16], re_ref_im_high, 8'd0} + 26'(re_ref_im_low);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      re_square <= '0;
+      im_square <= '0;
+      re_ref_re <= '0;
+      im_ref_im <= '0;
+      im_ref_re <= '0;
+      re_ref_im <= '0;
+      c_mirror <= 1'b0;
+    end else begin
+      re_square <= re_square_sum[31:0];
+      im_square <= im_square_sum[31:0];
+      re_ref_re <= re_ref_re_sum;
+      im_ref_im <= im_ref_im_sum;
+      im_ref_re <= im_ref_re_sum;
+      re_ref_im <= re_ref_im_sum;
+      c_mirror <= b_mirror;
+    end
+  end
+
+  // stage D: power and cross products, the latter scaled back to the reference's own size
   logic signed [25:0] cross_re_short;
   logic signed [25:0] cross_im_short;
   logic        [31:0] power;
   logic signed [32:0] cross_re;
   logic signed [32:0] cross_im;
 
-  assign square_sum = $signed({2'd0, re_hh, 16'd0}) + $signed({{7{re_hl[16]}}, re_hl, 9'd0}) + $signed({17'd0, re_ll})
-                      + $signed({2'd0, im_hh, 16'd0}) + $signed({{7{im_hl[16]}}, im_hl, 9'd0}) + $signed({17'd0, im_ll});
-
-  assign re_ref_re = {re_ref_re_high[16], re_ref_re_high, 8'd0} + 26'(re_ref_re_low);
-  assign im_ref_im = {im_ref_im_high[16], im_ref_im_high, 8'd0} + 26'(im_ref_im_low);
-  assign im_ref_re = {im_ref_re_high[16], im_ref_re_high, 8'd0} + 26'(im_ref_re_low);
-  assign re_ref_im = {re_ref_im_high[16], re_ref_im_high, 8'd0} + 26'(re_ref_im_low);
-
   always_comb begin
-    if (b_mirror) begin
+    if (c_mirror) begin
       cross_re_short = re_ref_re - im_ref_im;
       cross_im_short = im_ref_re + re_ref_im;
     end else begin
@@ -466,13 +496,13 @@ module tsc_averager
       cross_re <= '0;
       cross_im <= '0;
     end else begin
-      power <= square_sum[31:0];
+      power <= re_square + im_square;
       cross_re <= 33'(cross_re_short) <<< ref_shift;
       cross_im <= 33'(cross_im_short) <<< ref_shift;
     end
   end
 
-  // stage D: saturate and scale
+  // stage E: saturate and scale
   logic signed [31:0] cross_re_sat;
   logic signed [31:0] cross_im_sat;
   logic        [31:0] add_power;
@@ -510,7 +540,7 @@ module tsc_averager
     end
   end
 
-  // SRAM schedule, with bin k's contribution in stage D at step FIRST_SUM+k and word m:
+  // SRAM schedule, with bin k's contribution in stage E at step FIRST_SUM+k and word m:
   //   u_avg_even read at FIRST_SUM+2m-2, written at FIRST_SUM+2m+1
   //   u_avg_odd and u_avg_pow read at FIRST_SUM+2m-1, written at FIRST_SUM+2m+2
   // so every SRAM alternates reads and writes, and one old and one new complex word serve both banks.
