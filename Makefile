@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views ci-flow check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -67,7 +67,9 @@ $(STAMPS)/$(1): flow/$(1).tcl $(FLOW_COMMON) $(2) $(4) FORCE
 
 $(3): $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
-	INPUT=$(2) OUTPUT=$$@ CHAIN_REPORT=$(BUILD)/scan_chains.txt $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	@mkdir -p $(REPORTS)
+	INPUT=$(2) OUTPUT=$$@ CHAIN_REPORT=$(BUILD)/scan_chains.txt REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || (tail -20 $(LOGS)/$(1).log; exit 1)
 endef
 
@@ -77,6 +79,43 @@ $(eval $(call stage,scan_swap,$(BUILD)/2_pdn.odb,$(BUILD)/2_scan.odb))
 $(eval $(call stage,global_place,$(BUILD)/2_scan.odb,$(BUILD)/3_global_place.odb,$(SDC)))
 $(eval $(call stage,scan_stitch,$(BUILD)/3_global_place.odb,$(BUILD)/3_scan.odb))
 $(eval $(call stage,place,$(BUILD)/3_scan.odb,$(BUILD)/3_placed.odb,$(SDC)))
+
+# clock tree and routing, at the slow and fast corners
+LATE := $(SDC) flow/corners.tcl
+$(eval $(call stage,cts,$(BUILD)/3_placed.odb,$(BUILD)/4_cts.odb,$(LATE)))
+$(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)))
+$(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
+
+# final database, netlist and parasitics; the DEF goes where the ORFS
+# GDS merge looks for it
+$(STAMPS)/final: flow/final.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
+	@$(stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	INPUT=$(BUILD)/5_2_route.odb OUTPUT=$@ DEF=$(ORFS_RESULTS)/6_final.def \
+	  $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+route: $(BUILD)/6_final.gds
+
+# hand-off views: abstract LEF, Liberty at each corner in a session of its
+# own, netlist, SPEF, and the SDC of each mode
+VIEWS := $(BUILD)/views
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	  INPUT=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || (tail -20 $(LOGS)/views_$$corner.log; exit 1); \
+	done
+	for mode in $(MODES); do \
+	  INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(VIEWS) SIGNOFF_MODE=$$mode $(OPENROAD) flow/mode_sdc.tcl > $(LOGS)/sdc_$$mode.log 2>&1 \
+	    || (tail -20 $(LOGS)/sdc_$$mode.log; exit 1); \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/
+	ls $(VIEWS)
 
 # placed timing in every mode
 timing: $(BUILD)/3_placed.odb
@@ -91,11 +130,15 @@ DB ?= $(BUILD)/3_placed.odb
 check-floorplan: $(DB)
 	INPUT=$(DB) FLOORPLAN_DB=$(BUILD)/2_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# skew and insertion of the core tree in each rate mode, on a database with a tree
-CTS_DB ?= build/flow/4_cts.odb
+# skew and insertion of the core tree in each rate mode and at each corner
+# A trial on the tree's own database sets CTS_SPEF empty and uses placement estimates.
+CTS_DB ?= $(BUILD)/6_final.odb
+CTS_SPEF ?= $(BUILD)/6_final.spef
 check-clock-tree: $(CTS_DB)
 	for mode in func_a func_b; do \
-	  INPUT=$(CTS_DB) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/check_clock_tree.tcl; \
+	  for corner in slow fast; do \
+	    INPUT=$(CTS_DB) SPEF=$(CTS_SPEF) SIGNOFF_MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl; \
+	  done; \
 	done
 
 # CI: through global placement and scan stitching, then constraints, macros and supplies

@@ -1,14 +1,18 @@
-# Skew and insertion of the core tree in one rate mode, at the slow corner
-source [file join [file dirname [info script]] .. flow load.tcl]
+# Skew and insertion of the core tree in one rate mode and at one corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corners [list $corner [dict get {slow SS fast FF} $corner]]
+source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  puts "check_clock_tree: parasitics from $::env(SPEF)"
 } else {
   estimate_parasitics -placement
+  puts "check_clock_tree: parasitics estimated from placement"
 }
-set mode $::env(SIGNOFF_MODE)
+set mode "$::env(SIGNOFF_MODE) $corner"
 set max_skew 80.0
 set max_insertion 350.0
 
@@ -54,6 +58,30 @@ if {$count == 0} {
   puts "check_clock_tree: $mode: FAIL core_clk reaches no sink"
   exit 1
 }
+# rise and fall at the mux outputs, for the duty cycle that the tree passes on
+foreach pin [list [get_pins u_clock_mux/u_or/Y] $mux_out] {
+  foreach edge {rise fall} {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator $edge max]
+    set found {}
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {core_clk [\^v] \(clock} [$path tag]]} {
+        lappend found [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    if {![llength $found]} {
+      puts "check_clock_tree: $mode: FAIL no $edge arrival of core_clk at [get_full_name $pin]"
+      exit 1
+    }
+    set latency($edge) [tcl::mathfunc::max {*}$found]
+  }
+  # The fall arrival counts from the source's falling edge, at half the period.
+  set latency(fall) [expr {$latency(fall) - [get_property [get_clocks core_clk] period] / 2.0}]
+  puts [format "check_clock_tree: %s: %s rise %.1f ps, fall %.1f ps" $mode [get_full_name $pin] $latency(rise) $latency(fall)]
+}
+
 lassign [lindex [lsort -real -index 0 $latest] end] insertion late_pin
 lassign [lindex [lsort -real -index 0 $latest] 0] first early_pin
 set skew [expr {$insertion - $first}]

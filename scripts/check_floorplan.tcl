@@ -35,7 +35,8 @@ if {abs([microns [$keepout xMax]] - $keepout_width_share * $width) > 0.5 ||
   fail "keep-out [microns [$keepout xMax]] x [microns [$keepout yMax]] um is not a quarter of the width and a third of the height"
 }
 
-# utilization of the core less the keep-out, and of the whole core
+# utilization of the core less the keep-out, and of the whole core; taps,
+# fillers and decaps are not counted
 proc utilization {block} {
   set cells 0.0
   set macros 0.0
@@ -46,7 +47,7 @@ proc utilization {block} {
     set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $size}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cells [expr {$cells + $size}]
       incr count
       if {[string match *_SL [$master getName]]} {

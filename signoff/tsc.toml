@@ -55,10 +55,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# A trial names an earlier database with -D final=build/flow/3_placed.
+[vars]
+final = "build/flow/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # The chip feeds the M9 mesh only at its bumps, one a rail every 50 um: VDD
 # from (25, 25) um and VSS from (50, 50) um. Bumps over the keep-out feed
@@ -68,33 +72,24 @@ sources.VDD = [
   ["M9", 75.0, 25.0],
   ["M9", 125.0, 25.0],
   ["M9", 175.0, 25.0],
-  ["M9", 225.0, 25.0],
   ["M9", 25.0, 75.0],
   ["M9", 75.0, 75.0],
   ["M9", 125.0, 75.0],
   ["M9", 175.0, 75.0],
-  ["M9", 225.0, 75.0],
   ["M9", 25.0, 125.0],
   ["M9", 75.0, 125.0],
   ["M9", 125.0, 125.0],
   ["M9", 175.0, 125.0],
-  ["M9", 225.0, 125.0],
 ]
 sources.VSS = [
+  ["M9", 50.0, 50.0],
   ["M9", 100.0, 50.0],
   ["M9", 150.0, 50.0],
   ["M9", 200.0, 50.0],
-  ["M9", 250.0, 50.0],
   ["M9", 50.0, 100.0],
   ["M9", 100.0, 100.0],
   ["M9", 150.0, 100.0],
   ["M9", 200.0, 100.0],
-  ["M9", 250.0, 100.0],
-  ["M9", 50.0, 150.0],
-  ["M9", 100.0, 150.0],
-  ["M9", 150.0, 150.0],
-  ["M9", 200.0, 150.0],
-  ["M9", 250.0, 150.0],
 ]
 
 [[inserted]]
@@ -102,3 +97,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for SDFH after the floorplan and stitched into eight chains after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset asserts asynchronously in the four reset synchronisers, each of which releases it on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_regs.irq"]
+reason = "the register crossing's request and acknowledge, and the interrupt, pass two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.u_sync_a.q", "u_clock_mux.u_sync_b.q"]
+gated_by = ["u_switch_ctrl.select_b"]
+reason = "each source's gate state reaches the other source's gate and the switch control through synchronisers; the rate select gates it, as in any glitch-free clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch_ctrl.select_b"]
+gated_by = ["u_clock_mux.u_sync_a.q", "u_clock_mux.u_sync_b.q"]
+reason = "the rate select reaches each source's gate through a synchroniser, enabled only once the other gate is seen closed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_wdata", "u_cdc.held_addr", "u_cdc.ahb_error", "u_cdc.ahb_rdata"]
+reason = "held stable while the request or acknowledge that qualifies them passes its synchroniser"

@@ -1,0 +1,20 @@
+# Detailed routing, antenna check and filler cells
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(INPUT)
+read_guides $::env(INPUT).guide
+set ::clock_tree_built 1
+read_constraints
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The kit's technology file has no antenna rules, so this reports nothing
+# unless that changes.
+check_antennas
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT)
