@@ -159,7 +159,7 @@ clean-flow:
 # model, bench and the project's own simulations
 PYTHON ?= python3
 
-.PHONY: ci bench model cases switch-sim reset-sim picture
+.PHONY: ci bench model cases switch-sim reset-sim scan-flush picture signoff
 
 model:
 	$(PYTHON) model/design_filter.py
@@ -169,9 +169,9 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# the bench and its mutants, which CI runs at every landing
+# the bench, its coverage and its mutants, which CI runs at every landing
 bench:
-	signoff run signoff/tsc.toml --only lock,design,bench,mutants --out build/signoff_bench -j $(THREADS)
+	signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench -j $(THREADS)
 
 switch-sim:
 	$(PYTHON) scripts/run_switch_sim
@@ -179,8 +179,23 @@ switch-sim:
 reset-sim:
 	$(PYTHON) scripts/run_reset_sim
 
-picture: $(BUILD)/3_placed.odb
-	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_placed.png
+scan-flush: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/run_scan_flush --db $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+
+picture: $(BUILD)/6_final.odb
+	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_routed.png
+
+# Sign-off: the flow to GDS and the hand-off views, the signoff command, and
+# the project's own scripts. Every part runs, and any failure fails the target.
+signoff: views
+	status=0; \
+	signoff run signoff/tsc.toml --out build/signoff -j $(THREADS) || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) switch-sim || status=1; \
+	$(MAKE) check-clock-tree || status=1; \
+	$(MAKE) check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
+	exit $$status
 
 # CI: the bench, the flow through scan stitching, early sign-off and the floorplan check
 ci: bench ci-flow

@@ -14,13 +14,22 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # The tree builder skips a net that one of its own buffers drives, so the
 # trunk takes a size that the tree does not use.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 120.0
+set trunk_step 150.0
 
 set mux_cells [get_cells -hierarchical *u_clock_mux/*]
 set core_driver [[$block findInst u_clock_mux/u_scan_mux_core] findITerm Y]
 set ahb_driver [[$block findInst u_clock_mux/u_scan_mux_ahb] findITerm Y]
 set core_net [$core_driver getNet]
 set ahb_net [$ahb_driver getNet]
+
+# scan enable
+# Case analysis holds scan_en in every mode, so repair left its net of some
+# 5,700 loads to the one port buffer. The case is lifted while repair buffers
+# that net, and comes back when the constraints are read after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own and clock them

@@ -17,6 +17,46 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
+# constant module outputs
+# Synthesis passes each constant bit that leaves a module through a buffer,
+# and one tie cell drives up to 192 such buffers across the die. Each buffer
+# becomes a tie cell of the same name that drives the buffer's own net.
+set tied_buffers {}
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set driver [[$inst findITerm A] getNet]
+  if {$driver eq "NULL" || [$driver getFirstOutput] eq "NULL"} continue
+  set tie [[$driver getFirstOutput] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    lappend tied_buffers [list $inst $tie]
+    dict set ties [$tie getName] $tie
+  }
+}
+foreach pair $tied_buffers {
+  lassign $pair inst tie
+  set name [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  set copy [odb::dbInst_create $block [$tie getMaster] $name]
+  foreach pin [$copy getITerms] {
+    if {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+}
+foreach tie [dict values $ties] {
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal] && [llength [[$pin getNet] getITerms]] == 1} {
+      set net [$pin getNet]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+puts "floorplan: [llength $tied_buffers] buffers of constants replaced by tie cells"
+
 # Synthesis maps much of the logic to SLVT. It starts on LVT here, so that
 # repair moves to SLVT only the cells that need it. The clock mux keeps its
 # SLVT cells.

@@ -9,8 +9,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   puts "check_clock_tree: parasitics from $::env(SPEF)"
 } else {
+  # as the flow estimates clock wires from the tree on
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "check_clock_tree: parasitics estimated from placement"
+  puts "check_clock_tree: parasitics estimated from placement, clock wires on M5"
 }
 set mode "$::env(SIGNOFF_MODE) $corner"
 set max_skew 80.0
