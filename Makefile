@@ -85,14 +85,15 @@ LATE := $(SDC) flow/corners.tcl
 $(eval $(call stage,cts,$(BUILD)/3_placed.odb,$(BUILD)/4_cts.odb,$(LATE)))
 $(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)))
 $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
+$(eval $(call stage,eco,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(LATE)))
 
 # final database, netlist and parasitics; the DEF goes where the ORFS
 # GDS merge looks for it
-$(STAMPS)/final: flow/final.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/final: flow/final.tcl $(LATE) $(BUILD)/5_3_eco.odb FORCE
 	@$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	INPUT=$(BUILD)/5_2_route.odb OUTPUT=$@ DEF=$(ORFS_RESULTS)/6_final.def \
+	INPUT=$(BUILD)/5_3_eco.odb OUTPUT=$@ DEF=$(ORFS_RESULTS)/6_final.def \
 	  $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb

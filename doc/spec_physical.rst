@@ -159,13 +159,37 @@ tree below the trunk                           210
 
 A first trial with the stock tree builder (SLVT buffers, clock wires
 estimated on M5), on an earlier placed netlist of 88,277 cells, gave 473 ps of
-insertion and 97 ps of skew in both modes. The budget therefore needs the
-trunk of our own, and the outline stays open until a tree meets it.
+insertion and 97 ps of skew in both modes, so the core tree has a trunk of our
+own (``flow/cts.tcl``):
+
+* The trunk starts with a ``BUFx16f_ASAP7_75t_SL`` right at the scan mux, so
+  that the mux drives no long wire, and runs straight to the mean position of
+  the core's clock pins, with one more such buffer every 150 um and the last
+  at that point. On the current floorplan that is two buffers over 113 um.
+  The tree builder skips a net that one of its own buffer sizes drives, which
+  is why the trunk takes a size that the tree does not use.
+* The tree builder then builds the core tree below the trunk's last net and
+  the AHB tree below ``u_scan_mux_ahb``, both from SLVT buffers
+  (``BUFx4`` to ``BUFx12f``), with clock wires estimated on M5.
+* The SRAMs' clock pins leave the net before the tree is built, because the
+  builder would give them a tree of their own and clock them well before the
+  flops. Each then gets a ``BUFx12f_ASAP7_75t_SL`` of its own, fed from the
+  net that feeds the nearest leaf buffer, so its clock arrives with the flops'.
+  The SRAM clock pin takes 25 fF, which a leaf buffer shared with flops would
+  feel.
+* ``scan_en`` reaches some 5,700 scan flops. Case analysis holds it in every
+  mode, so repair leaves the net alone; the tree stage lifts the case while
+  repair buffers it.
 
 ``scripts/check_clock_tree.tcl`` measures both figures over every sink in one
-rate mode (``make check-clock-tree``). It takes the late arrival of the core
-clock at every flip-flop and SRAM clock pin: insertion is the latest, and
-skew the latest less the earliest. It fails when no tree is built.
+rate mode at one corner (``make check-clock-tree``, which runs both modes at
+the slow and the fast corner, on the final database with its extracted
+parasitics). It takes the late arrival of the core clock at every flip-flop
+and SRAM clock pin: insertion is the latest, and skew the latest less the
+earliest. It also reports the rise and fall latency at the OR output and at
+the scan mux output, which show the duty-cycle distortion that the mux adds
+in every cycle (finding R8) and, from one mode to the other, how well the
+``clk_b`` path matches the ``clk_a`` path. It fails when no tree is built.
 
 The timer sees the source clock at the core registers until the tree is
 built. The constraints create ``core_clk`` on the OR output only once

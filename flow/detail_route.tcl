@@ -5,8 +5,8 @@ read_guides $::env(INPUT).guide
 set ::clock_tree_built 1
 read_constraints
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# layers M2 to M7, as read_constraints sets them
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # The kit's technology file has no antenna rules, so this reports nothing
 # unless that changes.

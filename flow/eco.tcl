@@ -1,0 +1,61 @@
+# Last setup and hold repair on the routed database, on extracted parasitics
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
+set block [ord::get_db_block]
+
+# The routed wires are extracted with the kit's rules, as sign-off does, and
+# serve both corners.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)]_start.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# where every cell stands before the repair
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT)
