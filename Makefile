@@ -6,7 +6,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -190,7 +190,7 @@ picture: $(BUILD)/6_final.odb
 # the project's own scripts. Every part runs, and any failure fails the target.
 signoff: views
 	status=0; \
-	signoff run signoff/tsc.toml --out build/signoff -j $(THREADS) || status=1; \
+	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) switch-sim || status=1; \

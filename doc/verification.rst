@@ -2,10 +2,11 @@ Jena-TSC verification
 =====================
 
 The top level ``tsc`` is verified by the self-checking sign-off testbench and
-by two simulations of our own, which check what the sign-off bench may not
+by three simulations of our own, which check what the sign-off bench may not
 look at: the core clock at the output of the glitch-free mux during rate
-switches and core resets, and the unknown states after power-up in a
-four-state simulator. Both scripts build the design from ``design.json``
+switches and core resets, the unknown states after power-up in a
+four-state simulator, and the scan chains of the final netlist. The first two
+scripts build the design from ``design.json``
 when it exists, else from ``rtl/`` with ``tsc_pkg`` and ``tsc_coeff_pkg``
 first, add the cell and SRAM models in ``tb/models/``, print one PASS or FAIL
 line with their figures, and exit with a non-zero code on any failure, a
@@ -225,3 +226,42 @@ On commit ``cd0a86d`` the script passed::
 Earlier, on a scratch copy of the RTL, ``--early`` failed on unknown outputs
 and controls at 0 ns, and ``--force-x`` failed on ``dout_valid`` unknown at
 174.5 ns, both with exit code 1.
+
+Scan flush simulation
+---------------------
+
+``scripts/run_scan_flush`` (``make scan-flush``) checks the eight scan chains
+of a placed or routed database. It writes the netlist with OpenROAD, drops
+the cells without pins (taps, fillers, decaps), builds cell models from the
+kit's slow Liberty with Yosys ``read_liberty`` and takes the clock gates and
+SRAMs from ``tb/models/``. Verilator then shifts with ``scan_mode``,
+``scan_en``, ``core_rst_n`` and ``hresetn`` held high and every other input
+low, at the 10 ns scan period, for the longest chain plus 256 cycles. Each
+``scan_in`` gets 32 bits of ``0011`` runs followed by pseudo-random bits with
+a seed of its own.
+
+For every chain the script finds the one delay and polarity at which
+``scan_out`` repeats ``scan_in`` and requires the stitch report's length,
+inverted when the length is odd, since ``SDFH`` has only an inverting output.
+It also traces each chain in the netlist from ``scan_in`` through ``SI`` and
+``QN`` (through buffers, inverters and assignments) to ``scan_out``, compares
+the flop order with the report, and fails if any scan flop is on no chain.
+A missing tool, file or chain, an unparsed report line, a tool error or a
+time-out ends in a FAIL line and exit code 1.
+
+The simulation has no delays, so it shows that the chains are connected and
+in order, not that shift meets setup or hold; those are the sign-off
+command's timing checks in mode ``shift``. The trace passes only buffers and
+inverters, so any other cell on a scan path reads as a broken chain.
+
+Running it::
+
+   scripts/run_scan_flush                      # build/flow/6_final.odb
+   scripts/run_scan_flush --db build/flow/3_placed.odb
+   scripts/run_scan_flush --break 3            # must fail: one flop of chain 3 bypassed
+
+On a placed database of the current design (commit ``cd0a86d``), all eight
+chains passed: seven core chains of 802 or 803 flops and the AHB chain of
+100, 5,715 scan flops traced, in about 2 minutes. ``--break 3`` failed with
+403 flops of chain 3 on no chain, and a report with one flop removed failed
+on chain 2, both with exit code 1.

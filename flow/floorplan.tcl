@@ -180,6 +180,45 @@ foreach inst [dict values $macros] {
 }
 set row_bottom [expr {$macro_y - 2.0}]
 
+# clock mux
+# The mux cells sit at the west edge just above the keep-out, beside the
+# clock pins, on the first two full rows. Their places are fixed so that
+# placement cannot pull them towards the AHB registers in the north.
+set mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux/* [$inst getName]]} {
+    lappend mux_cells $inst
+  }
+}
+set mux_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu [expr {$keepout_y + $row_halo}]] && [$box xMin] <= [dbu $margin]} {
+    lappend mux_rows [list [$box yMin] $row]
+  }
+}
+set mux_rows [lrange [lsort -integer -index 0 $mux_rows] 0 1]
+set row_width [dbu 9.0]
+set x_start [dbu [expr {$margin + 1.08}]]
+set x $x_start
+set row_index 0
+foreach inst $mux_cells {
+  set cell_width [[$inst getMaster] getWidth]
+  if {$x + $cell_width > $x_start + $row_width} {
+    incr row_index
+    set x $x_start
+  }
+  lassign [lindex $mux_rows $row_index] y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $cell_width}]
+}
+if {$row_index > 1} {
+  error "floorplan: the clock mux takes more than two rows"
+}
+puts [format "floorplan: clock mux of %d cells at (%.3f, %.3f) um" [llength $mux_cells] [microns $x_start] [microns [lindex $mux_rows 0 0]]]
+
 # pins
 # Converter data and clocks enter on the west edge just above the keep-out,
 # with the clocks lowest, next to the clock mux. No pin goes on an edge that

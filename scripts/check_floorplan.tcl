@@ -124,6 +124,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# clock mux beside the keep-out: at the west edge, within 10 um above it
+foreach inst [$block getInsts] {
+  if {![string match u_clock_mux/* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[microns [expr {[$box xMin] - [$core xMin]}]] > 10.0 || [$box yMin] < [$keepout yMax] ||
+      [microns [expr {[$box yMin] - [$keepout yMax]}]] > 10.0} {
+    fail [format "clock mux cell %s at (%.1f, %.1f) um is not beside the keep-out" [$inst getName] \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+
 # pins by edge, none on an edge that the keep-out touches, signals on M1 to M7
 proc pin_edge {bterm} {
   global die keepout

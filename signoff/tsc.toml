@@ -55,14 +55,16 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
-# A trial names an earlier database with -D final=build/flow/3_placed.
+# A trial names another build folder with -D flow=..., or an earlier
+# database with -D final=3_placed.
 [vars]
-final = "build/flow/6_final"
+flow = "build/flow"
+final = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "$final.odb"
-gds = "$final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 # The chip feeds the M9 mesh only at its bumps, one a rail every 50 um: VDD
 # from (25, 25) um and VSS from (50, 50) um. Bumps over the keep-out feed
