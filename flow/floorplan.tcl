@@ -17,10 +17,46 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
+# unloaded logic
+# Hierarchical synthesis keeps the gates and buffers of module outputs that
+# the parent never reads. Every combinational cell whose outputs drive
+# nothing is removed, until none is left.
+proc unloaded {inst} {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[unloaded $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    odb::dbInst_destroy $inst
+  }
+  incr removed [llength $dead]
+}
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "floorplan: $removed unloaded cells removed"
+
 # constant module outputs
 # Synthesis passes each constant bit that leaves a module through a buffer,
-# and one tie cell drives up to 192 such buffers across the die. Each buffer
-# becomes a tie cell of the same name that drives the buffer's own net.
+# and one tie cell drove up to 192 such buffers across the die. Each buffer
+# left becomes a tie cell of the same name that drives the buffer's own net.
 set tied_buffers {}
 set ties {}
 foreach inst [$block getInsts] {
