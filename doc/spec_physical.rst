@@ -5,13 +5,11 @@ converter pins on the west edge and the output pins on the east edge. The
 background engine sits in the channels of the SRAM row and in the strip just
 below it.
 
-The floorplan script derives every size below from the synthesised netlist,
-so the figures change with the RTL until the outline is frozen at RTL freeze.
-The ones given here come from a two-term netlist of 73,089 cells. The
-committed design synthesises to 65,397 cells and gets a die of 217.944 x
-136.080 um by the same rules (run record Placement of the two-term design).
-SRAM timing and power rest on the kit's typical-only fakeram views, so any
-figure that depends on them is an estimate.
+The floorplan script derives every size below from the synthesised netlist.
+The figures given here are those of the frozen RTL, which synthesises to
+65,810 cells, and the outline they give is frozen with it (run record RTL
+freeze). SRAM timing and power rest on the kit's typical-only fakeram views,
+so any figure that depends on them is an estimate.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,12 +22,16 @@ core and therefore reads lower for the same outline.
 =======================================  ============
 quantity                                 value
 =======================================  ============
-cells at synthesis, LEF area             9,166 um2
-scan replacement, 5,715 flops            +417 um2
-cells after scan replacement             9,583 um2
+cells after scan replacement             8,360 um2
 SRAMs, 7 x 16.72 x 42 + 8.36 x 42 um     5,267 um2
-core less keep-out                       28,243 um2
+core less keep-out                       25,887 um2
 =======================================  ============
+
+Before the area is counted, the floorplan removes the 731 combinational
+cells whose outputs drive nothing (outputs of modules that the parent never
+reads, which hierarchical synthesis keeps) and gives each of the eight
+buffered constants left (the scan outputs, until scan stitching) a tie cell of
+its own.
 
 The core is inset by 2.16 um (eight rows) on every side. With the die width
 W = 1.6 H and the keep-out covering W/4 by H/3 of the die, the script raises
@@ -40,12 +42,12 @@ rows and the core width up to four sites.
 ==================  ===================  =============================
 item                size (um)            note
 ==================  ===================  =============================
-die                 227.448 x 142.020    aspect 1.602
-core                223.128 x 137.700    from (2.160, 2.160)
-keep-out            56.862 x 47.520      from the die's origin
+die                 217.944 x 136.080    aspect 1.602, 29,658 um2
+core                213.624 x 131.760    from (2.160, 2.160)
+keep-out            54.486 x 45.360      from the die's origin
 ==================  ===================  =============================
 
-These give 52.6% of the core less the keep-out and 48.3% of the whole core,
+These give 52.6% of the core less the keep-out and 48.4% of the whole core,
 the rounding keeping the figure at or below the target.
 Taps, port buffers, repair and the clock tree come on top.
 
@@ -68,17 +70,17 @@ that each pair faces its pins into a shared channel: the west SRAM of a pair
 is mirrored (MY) and the east one is not (R0). Pairs sit 2.16 um apart, back
 to back, and the row keeps 4.32 um from the core edge at both ends. The
 channels take what the SRAMs leave of the core width,
-(223.128 - 2 x 4.32 - 3 x 2.16 - 125.40) / 4 = 20.628 um each, rounded down
-to the site. The row's top lies on the core's top edge, and its bottom (97.824 um)
+(213.624 - 2 x 4.32 - 3 x 2.16 - 125.40) / 4 = 18.276 um each, rounded down
+to the site (18.252 um). The row's top lies on the core's top edge, and its bottom (91.920 um)
 on the M4 track grid, so that the SRAM pins land on tracks.
 
 =====  ===============  ===============  ============  ============
 pair   west SRAM (MY)   east SRAM (R0)   west x (um)   east x (um)
 =====  ===============  ===============  ============  ============
-1      ``u_avg_even``   ``u_avg_odd``    6.576         43.924
-2      ``u_avg_pow``    ``u_twiddle``    62.804        100.152
-3      ``u_fft0``       ``u_fft1``       110.672       148.020
-4      ``u_cap0``       ``u_cap1``       166.900       204.248
+1      ``u_avg_even``   ``u_avg_odd``    6.576         41.548
+2      ``u_avg_pow``    ``u_twiddle``    60.428        95.400
+3      ``u_fft0``       ``u_fft1``       105.920       140.892
+4      ``u_cap0``       ``u_cap1``       159.772       194.744
 =====  ===============  ===============  ============  ============
 
 The script finds the SRAMs by their master and tells them apart by the
@@ -137,7 +139,9 @@ Clocks
 ~~~~~~
 
 The clock mux (see section Clocks and modes) sits at the west edge just above
-the keep-out, next to the clock pins. Each clock port gets an SLVT
+the keep-out, next to the clock pins: the floorplan places its 22 cells on the
+first two full rows there, from (3.24, 47.52) um, and fixes them, since global
+placement otherwise pulls them 60 um north towards the AHB registers. Each clock port gets an SLVT
 ``BUFx4_ASAP7_75t_SL`` port buffer, and the mux cells are kept as written:
 the flow neither resizes them nor swaps their threshold. The output of
 ``u_scan_mux_core`` is the root of the core tree and the output of
