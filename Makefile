@@ -85,7 +85,16 @@ LATE := $(SDC) flow/corners.tcl
 $(eval $(call stage,cts,$(BUILD)/3_placed.odb,$(BUILD)/4_cts.odb,$(LATE)))
 $(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)))
 $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
-$(eval $(call stage,eco,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb,$(LATE)))
+
+# last repair on extracted parasitics
+$(STAMPS)/eco: flow/eco.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
+	@$(stamp)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	INPUT=$(BUILD)/5_2_route.odb SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract.log; exit 1)
+	INPUT=$(BUILD)/5_2_route.odb SPEF=$(BUILD)/5_2_route.spef OUTPUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 # final database, netlist and parasitics; the DEF goes where the ORFS
 # GDS merge looks for it

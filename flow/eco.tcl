@@ -7,14 +7,11 @@ set_dont_use $dont_use
 set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
 set block [ord::get_db_block]
 
-# The routed wires are extracted with the kit's rules, as sign-off does, and
-# serve both corners.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT)]_start.spef
-write_spef $spef
+# The routed wires come extracted with the kit's rules, as sign-off extracts
+# them, from a session of their own, since extraction drops the router's
+# patches from the database it reads.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -51,7 +48,9 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+if {[dict size $touched]} {
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+}
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
