@@ -27,7 +27,7 @@ port                   dir    side   clock        use
 ``hresetn``            in     north  hclk         AHB reset, active low, released on an ``hclk`` edge
 ``hsel``               in     north  hclk         AHB-Lite slave select
 ``haddr[13:0]``        in     north  hclk         byte address
-``htrans[1:0]``        in     north  hclk         transfer type
+``htrans[1:0]``        in     north  hclk         transfer type; only bit 1 is read, so NONSEQ and SEQ are taken alike and IDLE and BUSY are ignored
 ``hwrite``             in     north  hclk         write
 ``hsize[2:0]``         in     north  hclk         transfer size, only word (2) is accepted
 ``hwdata[31:0]``       in     north  hclk         write data

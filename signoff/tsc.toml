@@ -127,3 +127,8 @@ reason = "the rate select reaches each source's gate through a synchroniser, ena
 scheme = "qualified"
 from = ["u_cdc.held_write", "u_cdc.held_wdata", "u_cdc.held_addr", "u_cdc.ahb_error", "u_cdc.ahb_rdata"]
 reason = "held stable while the request or acknowledge that qualifies them passes its synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes a transfer whenever htrans[1] is high, so NONSEQ and SEQ are alike and IDLE and BUSY are ignored"
