@@ -258,3 +258,31 @@ output and holds the placed database to the rules of this section: the
 outline and keep-out, the utilization, the SLVT share (32% of cells at most),
 the pin edges, the SRAM row and its orientations, the signal layers, and the
 chains.
+
+Routing, ECO and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the tree on, every stage loads the slow and the fast corner
+(``flow/corners.tcl``), so that setup is repaired at SS and hold at SS and FF,
+as sign-off checks them. Signals route on M2 to M7 and clocks on M4 to M7; M1
+carries only the cells' own pins and rails, and M8 and M9 only the grid. The
+keep-out's obstructions leave M6 and M7 to cross it. Global routing runs with
+the platform's adjustment of 0.25 on every layer, repairs setup and hold on
+its parasitics and legalizes. The kit's technology file has no antenna rules,
+so the antenna check after detailed routing finds nothing by construction.
+Fillers and decaps go in after detailed routing.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database. A session of
+its own extracts the wires with the kit's rules (``flow/extract.tcl``), since
+extraction drops the router's patches from the database it reads. The ECO
+reads that SPEF for both corners, removes the fillers, repairs setup and
+hold, legalizes, removes the wires of every net whose cells were added,
+resized or moved, routes those again and puts the fillers back.
+
+``make views`` writes the hand-off views from the final database: the GDS
+(merged by the ORFS ``do-gds`` step from our DEF), an abstract LEF, Liberty
+timing models at SS, TT and FF in mode A, each written in an OpenROAD session
+of its own that loads only that corner, the netlist, the SPEF, and the SDC of
+each mode as read on the final database. The timing models are written from
+the constraints without the input driving cell (``TIMING_VIEW`` is set), since
+a model counts the driver into every arc and the chip adds its own.
