@@ -34,14 +34,22 @@ run                            checks
 ``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load
 =============================  ==================================================================
 
-The mutants of the sign-off command are caught at 26 of 30 in the full draw
-and 17 of 20 in control logic. The survivors change nothing at the ports
-under the stated clocks and resets: the interlock term of ``request_b``
-matters only if ``clk_a`` were slower than ``clk_b``, and the others are
-redundant terms (the reset of ``span_valid``, the clear of ``settle_count``,
-an empty-entry test in the spur search, the FFT exponent after an abort, the
-mode tag taken at the end of an estimate). They are weaknesses of the bench
-only in that no port test can reach them.
+The mutants of the sign-off command are caught at 27 of 30 in the full draw
+and 17 of 20 in control logic, and the runs reach 96.4% of the RTL's lines and
+93.7% of its branches (``make bench``, commit of the RTL freeze). The
+survivors change nothing at the ports under the stated clocks and resets: the
+interlock term of ``request_b`` matters only if ``clk_a`` were slower than
+``clk_b``, and the others are redundant terms (the reset of ``span_valid``,
+the clear of ``settle_count``, an empty-entry test in the spur search, the FFT
+exponent after an abort, the mode tag taken at the end of an estimate). They
+are weaknesses of the bench only in that no port test can reach them.
+
+One earlier survivor, ``next_ref_found`` inverted in the estimator, was
+reachable: it turns an automatic reference into ``REF_LOST`` when the next set
+starts an odd number of cycles after the estimator's pick. The calibration
+run now takes its second and third updates with the automatic reference and
+checks ``REF_LOST`` after each, which catches it. The catch rests on those
+cycle counts, so a later timing change of the loop could hide it again.
 
 Rate-switch simulation
 ----------------------

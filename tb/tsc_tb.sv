@@ -1140,7 +1140,9 @@ module tsc_tb;
   // reference in a guard band must hold the skew and raise REF_LOST. Closed, each update
   // then halves the remaining skew, and the second one shows that blocks captured before
   // the first load were skipped, since an estimate from them would step to the full skew.
-  // On raw capture the third sees the whole applied skew again.
+  // On raw capture the third sees the whole applied skew again. The second and third
+  // updates take the reference from the newest list, which must again be the tone, so
+  // neither may raise REF_LOST.
   task automatic test_calibration();
     header_t header;
     logic [15:0] bank [4];
@@ -1178,8 +1180,10 @@ module tsc_tb;
     u_ahb.write(IRQ_STATUS, REF_LOST);
 
     for (int update = 0; update < 3; update++) begin
+      if (update == 1)
+        u_ahb.write(CTRL, LOOP_EN);
       if (update == 2)
-        u_ahb.write(CTRL, LOOP_EN | REF_MANUAL | CAPTURE_RAW);
+        u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW);
       u_ahb.write(IRQ_STATUS, LOAD_DONE);
       wait_status(LOAD_DONE, 60000, "LOAD_DONE", waited);
       read_bank(SKEW_A, bank);
@@ -1194,12 +1198,12 @@ module tsc_tb;
           fail($sformatf("SKEW_A%0d at %.2f of the applied skew after update %0d, expected %.2f", k, share,
                          update + 1, goal[update]));
       end
+      u_ahb.check(IRQ_STATUS, REF_LOST, 32'h0, $sformatf("REF_LOST by update %0d", update + 1));
     end
     estimates_made(count);
     if (count != 3)
       fail($sformatf("%0d estimates made for three loads", count));
     u_ahb.check(REF_USED, 32'h800001FF, 32'h80000000 | header.tone, "REF_USED");
-    u_ahb.check(IRQ_STATUS, REF_LOST, 32'h0, "REF_LOST with a strong tone");
     check_reference_and_sets();
   endtask
 
