@@ -1,4 +1,4 @@
-# Detailed routing, antenna check and filler cells
+# Detailed routing and antenna check; fillers come with the final database
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 read_guides $::env(INPUT).guide
@@ -11,10 +11,5 @@ detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_ste
 # The kit's technology file has no antenna rules, so this reports nothing
 # unless that changes.
 check_antennas
-
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-global_connect
-check_placement -verbose
 
 write_db $::env(OUTPUT)

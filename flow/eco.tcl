@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -52,8 +51,6 @@ if {[dict size $touched]} {
   detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 }
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -1,8 +1,20 @@
-# Final database, netlist, DEF for the GDS merge and extracted parasitics
+# Fillers, then the final database, netlist, DEF for the GDS merge and extracted parasitics
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
+
+# Fillers and decaps of each threshold, since a row's implant follows the
+# cells beside the gap.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 write_db $::env(OUTPUT)
 write_def $::env(DEF)
