@@ -132,3 +132,16 @@ reason = "held stable while the request or acknowledge that qualifies them passe
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave takes a transfer whenever htrans[1] is high, so NONSEQ and SEQ are alike and IDLE and BUSY are ignored"
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+max = 217.944
+
+[[goal]]
+figure = "die_height_um"
+max = 136.080
+
+[[goal]]
+figure = "die_area_um2"
+max = 29658
