@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# Only true misses are repaired here. A round with a 5 ps margin touched two
+# nets, and the router then stopped on a pin of an untouched net (DRT-1231).
+repair_timing -hold -max_buffer_percent 5
 detailed_placement
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
