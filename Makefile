@@ -102,6 +102,7 @@ $(STAMPS)/final: flow/final.tcl $(LATE) $(BUILD)/5_3_eco.odb FORCE
 	@$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
+	@mkdir -p $(ORFS_RESULTS)
 	INPUT=$(BUILD)/5_3_eco.odb OUTPUT=$@ DEF=$(ORFS_RESULTS)/6_final.def \
 	  $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
