@@ -19,6 +19,9 @@ export SIGNOFF_MODE := func_a
 .PHONY: synth floorplan place route views ci-flow check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
+# A stage that fails leaves no output behind that a later make would take as built.
+.DELETE_ON_ERROR:
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_scan.odb
 place: $(BUILD)/3_placed.odb timing check-floorplan
@@ -107,6 +110,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/final
 	  $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@mkdir -p $(ORFS_WORK)/logs/asap7/tsc/base
 	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
