@@ -48,7 +48,7 @@ First review
      - With an LVT mux path (about 122 ps), a 50 ps trunk and a stock tree of 260 to 300 ps, insertion is 410 to 470 ps against 350 ps.
      - high
      - Every cell from the pin to the tree root is SLVT, the trunk to the core centre is our own on upper layers, and the tree gets about 210 ps. The floorplan is not frozen before a tree trial measures it.
-     - clock tree trial on the placed netlist with the skew and insertion script: a stock tree missed (473 ps, 97 ps); open until our own trunk is built
+     - ``make check-clock-tree`` on the routed design with extracted parasitics (run ``2026-12-21-first-route``): 332.4 ps insertion and 24.6 ps skew in mode A, 329.5 and 24.6 ps in mode B, at SS; a stock tree had missed (473 ps, 97 ps)
    * - R7
      - The locked cell ceiling of 100,000 lets 150,000 synthesised cells pass, and there is no bound on clock latency or skew.
      - medium
@@ -58,7 +58,7 @@ First review
      - The LVT mux path's rise and fall delays leave a 487 ps low phase in every cycle of a 50% clock, switch or not.
      - medium
      - The switch is judged at the mux output with the kit cells' functional models. The distortion that the cells add in every cycle is kept small by balanced SLVT cells and reported from timing at every corner.
-     - rate-switch simulation (passes); open: the rise and fall latency at the mux output needs the built tree
+     - rate-switch simulation (passes); ``make check-clock-tree`` on the routed design reports the scan mux output at 89.7 ps rising and 100.6 ps falling at SS in mode A, so each high phase is about 11 ps short of the source's
    * - R9
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium

@@ -268,8 +268,9 @@ Running it::
    scripts/run_scan_flush --db build/flow/3_placed.odb
    scripts/run_scan_flush --break 3            # must fail: one flop of chain 3 bypassed
 
-On a placed database of the current design (commit ``cd0a86d``), all eight
-chains passed: seven core chains of 802 or 803 flops and the AHB chain of
-100, 5,715 scan flops traced, in about 2 minutes. ``--break 3`` failed with
-403 flops of chain 3 on no chain, and a report with one flop removed failed
-on chain 2, both with exit code 1.
+On the final database of run ``2026-12-21-first-route`` all eight chains
+passed: seven core chains of 791 or 792 flops and the AHB chain of 100,
+5,642 scan flops traced, 1,048 shift cycles, in about 2 minutes. On an
+earlier placed database, ``--break 3`` failed with 403 flops of chain 3 on no
+chain, and a report with one flop removed failed on chain 2, both with exit
+code 1.

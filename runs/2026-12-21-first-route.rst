@@ -35,3 +35,21 @@ global route, after repair  +0.2            +10.0           12 hold buffers
 Global routing used 17.4% of the resources with no overflow on any layer.
 Detailed routing went from 18,545 violations after the first pass to 2,633,
 1,644 and then 0, in 74 minutes on seven threads with CI running beside it.
+
+The ECO stage extracted the routed wires and read them for both corners:
+
+.. code-block:: text
+
+   worst slack max 13.53
+   worst slack min 0.17
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffer.
+   eco: 2 nets routed again
+   [ERROR DRT-1231] Pin u_skew_estimator/estimate_word\[2\]\[14\]$_SDFFCE_PN0P_/SE does not have access point
+
+With a 5 ps hold margin the repair found two endpoints below it, added one
+buffer and routed two nets again, and the router stopped ten minutes later on
+a scan enable pin of a net that the repair had not touched. No endpoint
+missed hold outright, so the ECO stage now repairs only true misses, and on
+this database it changes nothing.

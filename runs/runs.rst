@@ -2,8 +2,9 @@ Runs
 ====
 
 One row a run that reached a stage. Timing is at the SS corner with 5% OCV
-and the locked uncertainties, before the clock tree (ideal clocks), so hold
-is not judged yet. Cells count standard cells without taps and fill.
+and the locked uncertainties; up to placement the clocks are ideal and hold is
+not judged, and from the clock tree on hold is judged at SS and FF. Cells
+count standard cells without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +85,26 @@ is not judged yet. Cells count standard cells without taps and fill.
      - not judged
      - not routed
      - not routed
+     - die 217.944 x 136.080
+   * - ``2026-12-21-own-trunk``
+     - ``b572dd7`` to ``3ba7f56``
+     - clock tree and repair
+     - 2
+     - 65,810 synthesised
+     - tree: 345.3 ps insertion, 26.6 ps skew (func_a, SS, estimated)
+     - 0
+     - +9.9 ps (SS and FF)
+     - not routed
+     - not routed
+     - die 217.944 x 136.080
+   * - ``2026-12-21-first-route``
+     - ``ce40497`` and ``ca551ed`` (flow), RTL of ``1871862``
+     - detailed route, ECO, GDS
+     - 2
+     - 65,810 synthesised, ROUTE_CELLS placed
+     - ROUTE_WNS
+     - ROUTE_TNS
+     - ROUTE_HOLD
+     - 0 at global route
+     - 0 at detailed route; ROUTE_DRC
      - die 217.944 x 136.080

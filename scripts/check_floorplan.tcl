@@ -88,6 +88,8 @@ foreach inst [$block getInsts] {
     fail "instance [$inst getName] lies in the keep-out"
   }
 }
+set decoder [odb::dbWireDecoder]
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -99,15 +101,32 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
+  # Each wire segment runs between two points of a path on one layer.
+  $decoder begin $wire
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      if {$op in $path_starts} {
+        set previous {}
+      }
+      continue
+    }
+    set layer [[$decoder getLayer] getName]
+    set point [lrange [$decoder getPoint] 0 1]
     if {$layer ni $signal_layers} {
       fail "net [$net getName] is routed on $layer"
+      break
     }
-    if {$layer ni $keepout_signal_layers && [overlaps [$shape getBox] $keepout]} {
-      fail "net [$net getName] crosses the keep-out on $layer"
+    if {[llength $previous] == 2 && $layer ni $keepout_signal_layers} {
+      lassign $previous x1 y1
+      lassign $point x2 y2
+      if {min($x1, $x2) < [$keepout xMax] && [$keepout xMin] < max($x1, $x2) &&
+          min($y1, $y2) < [$keepout yMax] && [$keepout yMin] < max($y1, $y2)} {
+        fail "net [$net getName] crosses the keep-out on $layer"
+        break
+      }
     }
+    set previous $point
   }
 }
 set blocked {}
@@ -125,8 +144,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # clock mux beside the keep-out: at the west edge, within 10 um above it
+# The tree stage names its trunk buffers inside the mux's hierarchy.
 foreach inst [$block getInsts] {
-  if {![string match u_clock_mux/* [$inst getName]]} continue
+  if {![string match u_clock_mux/* [$inst getName]] || [string match *core_clock_trunk* [$inst getName]]} continue
   set box [$inst getBBox]
   if {[microns [expr {[$box xMin] - [$core xMin]}]] > 10.0 || [$box yMin] < [$keepout yMax] ||
       [microns [expr {[$box yMin] - [$keepout yMax]}]] > 10.0} {
