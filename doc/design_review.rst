@@ -63,7 +63,7 @@ First review
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium
      - The drop analysis is fed only at the chip's bump points, one a rail every 50 um on the M9 mesh, and the mesh is densest over the SRAM row.
-     - open: ``signoff`` check ir with those sources, once the design is routed
+     - ``signoff`` check ir with those sources (run ``2026-12-21-first-route``): VDD 3.44% and VSS 5.81% at the two ends of the SRAM row, against 3%; open
    * - R10
      - The plan's 53% over the core less the keep-out reads 48.5% as the sign-off utilisation, which divides by the whole core.
      - low

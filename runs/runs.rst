@@ -101,10 +101,10 @@ count standard cells without taps and fill.
      - ``ce40497`` and ``ca551ed`` (flow), RTL of ``1871862``
      - detailed route, ECO, GDS
      - 2
-     - 65,810 synthesised, ROUTE_CELLS placed
-     - ROUTE_WNS
-     - ROUTE_TNS
-     - ROUTE_HOLD
+     - 65,810 synthesised, 65,787 placed
+     - +13.5 / +336.8 / +366.0 (sign-off, extracted)
+     - 0
+     - -128.1 ps (func_b), -83.1 ps (shift), +0.2 ps (func_a)
      - 0 at global route
-     - 0 at detailed route; ROUTE_DRC
+     - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080

@@ -21,7 +21,13 @@ by unit: the correction path in blue, the FFT and capture in orange, the
 averager in green, the spur search in light green, the estimator in teal, the
 loop filter in purple and the register file in red.
 
-**Status: not signed off.** RESULT_STATUS
+**Status: not signed off.** The design is routed to GDS and went through a whole
+sign-off run (run `2026-12-21-first-route`, RTL of the freeze and flow of
+commit `ca551ed` and the later flow fixes up to `f96a176`). That run passed 25 checks and
+failed three: hold in mode B (one path) and in shift, an unbuffered
+`scan_in`, and static IR drop. Those misses stand in `signoff/pending`, so
+the same database now reads SIGNOFF OPEN, not PASS. The figures below come
+from that run unless a row names another.
 
 RTL freeze: the RTL is frozen at commit `ca551ed` (unchanged since
 `1871862`), with the outline of 217.944 x 136.080 um (run record
@@ -29,11 +35,57 @@ RTL freeze: the RTL is frozen at commit `ca551ed` (unchanged since
 
 | target | required | measured | run |
 |---|---|---|---|
-RESULT_TABLE
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +13.5 ps at SS (extracted) | `2026-12-21-first-route` |
+| core clock, mode B | 750 MHz at SS, 40 ps | setup +336.8 ps at SS | `2026-12-21-first-route` |
+| scan shift | 100 MHz | setup +366.0 ps at SS | `2026-12-21-first-route` |
+| hold at SS and FF | 8 ps uncertainty | mode A +0.2 ps; mode B -128.1 ps (one path); shift -83.1 ps (53 endpoints) | open: `2026-12-21-first-route` |
+| latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
+| throughput | 4 samples a clock | 4.000 | bench `test=workload` |
+| core tree skew, each rate mode | at most 80 ps | 24.6 ps in mode A and in mode B at SS, 22.4 ps at FF | `make check-clock-tree`, `2026-12-21-first-route` |
+| core tree insertion, each rate mode | at most 350 ps | 332.4 ps in mode A, 329.5 ps in mode B, at SS | `make check-clock-tree`, `2026-12-21-first-route` |
+| rate switch: shortest core clock phase | at least 500 ps | 500.0 ps (a whole `clk_a` half period) | `make switch-sim` on the frozen RTL |
+| rate switch: output back | within 64 cycles | 26 cycles | `make switch-sim` on the frozen RTL |
+| SLVT share | at most 32% of cells | 2.0% (1,308 of 65,787 cells) | `make check-floorplan`, `2026-12-21-first-route` |
+| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan, 53.4% after the tree and repair | `2026-12-21-first-route` |
+| static IR drop | 3% per rail | VDD 3.44%, VSS 5.81%, at the ends of the SRAM row | open: `2026-12-21-first-route` |
+| size | about 50,000 placed cells | 65,810 at synthesis, 65,787 placed with `TERMS` = 2 | open: `runs/2026-12-21-terms.rst` |
+| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | `make scan-flush`, `2026-12-21-first-route` |
+| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | `2026-12-21-first-route` |
 
 ## What is closed and what is open
 
-RESULT_CLOSED
+Closed: the specification, the reference model, the full RTL and its freeze,
+the testbench (twelve runs, all passing on RTL and both netlists, 96.4% of
+lines and 93.7% of branches, mutants caught at 27 of 30 and 17 of 20), the
+rate-switch simulation, the four-state reset simulation, the scan flush, the
+core tree within both budgets in both rate modes, setup in all three modes,
+the crossings, equivalence, routing, DRC and LVS, the hand-off views, and CI.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Hold. The flow repairs hold in mode A only. In mode B one path, from the
+  mux's `clk_b` synchroniser into the switch control's synchroniser, misses
+  by 128 ps, and in shift 53 paths from the AHB registers into the core and
+  34 `hrdata` outputs miss by up to 83 ps, because both domains then run on
+  `scan_clk` through trees of different insertion. The next pass repairs
+  hold in each mode.
+- `scan_in[0]` to `scan_in[7]` have no port buffer, since case analysis
+  holds them and the place stage buffers only the clock and scan control
+  ports by hand.
+- Static IR drop at the two ends of the SRAM row: VDD 3.44% and VSS 5.81%
+  against 3%. The grid needs more metal there.
+- Size. `TERMS` is 2, the value nearest the planned 50,000 cells, and the
+  design still synthesises to 65,810. The background engine alone takes about
+  45,000. With two terms the correction meets the 12-bit floor only up to
+  0.22 of Nyquist; three terms reach 0.40 and four reach 0.80.
+- A converter that does not follow a rate switch is not detected. Software
+  must move the converter to the new clock before it writes `RATE_B`; the
+  block then discards the groups of the first 8 cycles (review finding R14).
+- The antenna check finds nothing because the kit's technology file has no
+  antenna rules; the SRAM timing and power figures rest on typical-only
+  fakeram views and are estimates.
+- CI takes about 36 minutes, over the 20-minute aim; global placement is
+  about 17 of them.
 
 ## Using the repository
 
@@ -50,8 +102,8 @@ Test command (what CI runs):
 It runs `signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement and scan stitching with its constraint,
 macro and supply checks, `signoff run --early` on the globally placed
-database, and the project's floorplan check. A clean clone passed it in 35.5
-minutes at commit `2d3ccb5`; global placement takes about 15 of them.
+database, and the project's floorplan check. A clean clone with an empty
+HOME passed it in 35.5 minutes at commit `2d3ccb5`.
 
 Other targets:
 
