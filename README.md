@@ -84,6 +84,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The antenna check finds nothing because the kit's technology file has no
   antenna rules; the SRAM timing and power figures rest on typical-only
   fakeram views and are estimates.
+- `make signoff` has not yet run as one command from a clean checkout. This
+  pass ran its parts in `build/flow3`: the stages through `make route`, the
+  sign-off command, and each of the project's scripts on its own.
 - CI takes about 36 minutes, over the 20-minute aim; global placement is
   about 17 of them.
 
