@@ -87,7 +87,7 @@ Open (each stands in `signoff/pending` with its figure):
 - `make signoff` has not yet run as one command from a clean checkout. This
   pass ran its parts in `build/flow3`: the stages through `make route`, the
   sign-off command, and each of the project's scripts on its own.
-- CI takes about 36 minutes, over the 20-minute aim; global placement is
+- CI takes about 35 minutes, over the 20-minute aim; global placement is
   about 17 of them.
 
 ## Using the repository
@@ -106,7 +106,7 @@ It runs `signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants`
 the flow through global placement and scan stitching with its constraint,
 macro and supply checks, `signoff run --early` on the globally placed
 database, and the project's floorplan check. A clean clone with an empty
-HOME passed it in 35.5 minutes at commit `2d3ccb5`.
+HOME passed it in 34.8 minutes at commit `2d7b342`.
 
 Other targets:
 
