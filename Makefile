@@ -85,7 +85,20 @@ $(eval $(call stage,place,$(BUILD)/3_scan.odb,$(BUILD)/3_placed.odb,$(SDC)))
 
 # clock tree and routing, at the slow and fast corners
 LATE := $(SDC) flow/corners.tcl
-$(eval $(call stage,cts,$(BUILD)/3_placed.odb,$(BUILD)/4_cts.odb,$(LATE)))
+
+# The tree and its repair in the main mode, then hold in the other two, one
+# session a mode, since a session holds the constraints of one mode only.
+$(STAMPS)/cts: flow/cts.tcl flow/hold_mode.tcl $(FLOW_COMMON) $(BUILD)/3_placed.odb $(LATE) FORCE
+	@$(stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	INPUT=$(BUILD)/3_placed.odb OUTPUT=$(BUILD)/4_1_tree.odb REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	INPUT=$(BUILD)/4_1_tree.odb OUTPUT=$(BUILD)/4_2_hold_func_b.odb SIGNOFF_MODE=func_b \
+	  $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/hold_func_b.log 2>&1 || (tail -20 $(LOGS)/hold_func_b.log; exit 1)
+	INPUT=$(BUILD)/4_2_hold_func_b.odb OUTPUT=$@ SIGNOFF_MODE=shift \
+	  $(OPENROAD) flow/hold_mode.tcl > $(LOGS)/hold_shift.log 2>&1 || (tail -20 $(LOGS)/hold_shift.log; exit 1)
+
 $(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)))
 $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
 
@@ -93,11 +106,19 @@ $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(L
 $(STAMPS)/eco: flow/eco.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
 	@$(stamp)
 
+# One round a mode, the main mode last; each round reads the parasitics of
+# the database that it starts from.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	INPUT=$(BUILD)/5_2_route.odb SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
-	  || (tail -20 $(LOGS)/extract.log; exit 1)
-	INPUT=$(BUILD)/5_2_route.odb SPEF=$(BUILD)/5_2_route.spef OUTPUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	input=$(BUILD)/5_2_route.odb; \
+	for mode in func_b shift func_a; do \
+	  output=$(BUILD)/5_3_eco_$$mode.odb; \
+	  INPUT=$$input SPEF=$${input%.odb}.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$mode.log 2>&1 \
+	    || (tail -20 $(LOGS)/extract_$$mode.log; exit 1); \
+	  INPUT=$$input SPEF=$${input%.odb}.spef OUTPUT=$$output REPORT_DIR=$(REPORTS) SIGNOFF_MODE=$$mode \
+	    $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$mode.log 2>&1 || (tail -20 $(LOGS)/eco_$$mode.log; exit 1); \
+	  input=$$output; \
+	done; \
+	cp $$input $@
 
 # final database, netlist and parasitics; the DEF goes where the ORFS
 # GDS merge looks for it
@@ -202,9 +223,11 @@ picture: $(BUILD)/6_final.odb
 
 # Sign-off: the flow to GDS and the hand-off views, the signoff command, and
 # the project's own scripts. Every part runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) || status=1; \
+	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) switch-sim || status=1; \

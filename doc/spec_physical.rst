@@ -119,21 +119,31 @@ M1     rails       0.018        0.54          cell rails
 M2     rails       0.018        0.54          cell rails
 M5     vertical    0.12         2.16          to M2, and to the SRAMs' M4 straps
 M6     horizontal  0.288        4.32
-M7     vertical    0.544        10.8
-M8     horizontal  1.6          10.8, 5.4     the finer pitch over the SRAM row
-M9     vertical    1.6          50 a net      under the chip's bumps
+M7     vertical    1.0          5.4
+M8     horizontal  1.8          5.6
+M9     vertical    1.75         5.556         a VDD strap under each VDD bump column
 =====  ==========  ===========  ============  ==========================================
 
-The pitch is that of one net's straps, and the other net's lie halfway
-between. The SRAM row draws 45 mW from the SRAM figures of the specification,
-about 6 W/mm2, so M8 runs twice as dense over it. The chip feeds the mesh only
-at its bumps, one for each rail every 50 um: VDD at x = 25 + 50i and
-y = 25 + 50j um, VSS at x = 50 + 50i and y = 50 + 50j um. The M9 straps lie
-under those columns, and the sign-off configuration names the bumps as the
-only sources, so the drop limit of 3% covers the path from bump to cell.
-Bumps over the keep-out feed nothing here. Vias between M6 and M7 and between
-M7 and M8 are cut at a pitch of 0.078 um, and those between M8 and M9 at
-0.114 um, as the deck's cut spacing needs.
+The pitch is that of one net's straps, and the other net's lie beside them.
+The chip feeds the mesh only at its bumps, one for each rail every 50 um: VDD
+at x = 25 + 50i and y = 25 + 50j um, VSS at x = 50 + 50i and y = 50 + 50j um.
+The sign-off configuration names the bumps as the only sources, so the drop
+limit of 3% covers the path from bump to cell. Bumps over the keep-out feed
+nothing here.
+
+The drop is set by the mesh's spreading resistance around each bump, since
+every layer from M7 up reads about 0.4 ohm a square at sign-off. The first
+pass had straps of 1.6 um on M8 (10.8 um pitch, 5.4 over the SRAM row) and
+single M9 straps under the bump columns, and it dropped 3.44% on VDD and
+5.81% on VSS. VSS has three fewer bumps than VDD and none north of
+y = 100 um or west of x = 50 um, so the worst point is the north-west corner
+beside the averager's SRAM. M8 and M9 are therefore filled as far as the
+deck allows: its widest line is 2 um and wide lines need 1 um of space. The M9
+pitch is 50/9 um, so both bump grids land on straps of their own net. M7
+carries almost no signals (0.1% of its tracks at global routing), so its
+straps are widened to 1 um at twice the density. Vias between M6 and M7 and
+between M7 and M8 are cut at a pitch of 0.078 um, and those between M8 and
+M9 at 0.114 um, as the deck's cut spacing needs.
 
 Clocks
 ~~~~~~

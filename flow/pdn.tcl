@@ -19,18 +19,7 @@ foreach layer {M6 M7} {
     [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
 }
 
-# SRAM row
-set row_bottom [expr {1e9}]
-set row_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
-    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
-  }
-}
 set core [$block getCoreArea]
-set row_bottom [expr {double($row_bottom - [$core yMin]) / $dbu}]
-set row_height [expr {double($row_top) / $dbu - double([$core yMin]) / $dbu - $row_bottom}]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -38,19 +27,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 carries almost no signal wires, so its straps are wide.
+add_pdn_stripe -grid core -layer M7 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 2.0
 
-# M8 runs twice as dense over the SRAM row, which draws about 6 W/mm2.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 \
-  -number_of_straps [expr {int(($row_bottom - 2.0) / 10.8)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset [expr {$row_bottom + 0.5}] \
-  -number_of_straps [expr {int(($row_height - 1.0) / 5.4)}]
-
-# M9 straps lie under the chip's bumps: VDD every 50 um from x = 25 um, VSS
-# halfway between.
+# M8 and M9 are as dense as the deck's 1 um spacing of wide metal allows,
+# since the drop is judged from the bumps alone. M9 pairs repeat every 50/9 um,
+# so that a VDD strap lies under each VDD bump (x = 25 um and every 50 um)
+# and a VSS strap under each VSS bump halfway between.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 set core_x [expr {double([$core xMin]) / $dbu}]
-add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.6 -pitch 50 -offset [expr {25 - $core_x}]
-add_pdn_stripe -grid core -layer M9 -nets VSS -width 1.6 -pitch 50 -offset [expr {50 - $core_x}]
+set m9_pitch [expr {50.0 / 9}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width 1.75 -spacing [expr {$m9_pitch / 2 - 1.75}] \
+  -pitch $m9_pitch -offset [expr {25 - $core_x}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
