@@ -119,7 +119,7 @@ M1     rails       0.018        0.54          cell rails
 M2     rails       0.018        0.54          cell rails
 M5     vertical    0.12         2.16          to M2, and to the SRAMs' M4 straps
 M6     horizontal  0.288        4.32
-M7     vertical    1.0          5.4
+M7     vertical    0.544        3.6
 M8     horizontal  1.8          5.6
 M9     vertical    1.75         5.556         a VDD strap under each VDD bump column
 =====  ==========  ===========  ============  ==========================================
@@ -141,7 +141,8 @@ beside the averager's SRAM. M8 and M9 are therefore filled as far as the
 deck allows: its widest line is 2 um and wide lines need 1 um of space. The M9
 pitch is 50/9 um, so both bump grids land on straps of their own net. M7
 carries almost no signals (0.1% of its tracks at global routing), so its
-straps are widened to 1 um at twice the density. Vias between M6 and M7 and
+straps come three times as often as before. They keep their width of
+0.544 um, since the deck allows no M7 line wider than 0.64 um. Vias between M6 and M7 and
 between M7 and M8 are cut at a pitch of 0.078 um, and those between M8 and
 M9 at 0.114 um, as the deck's cut spacing needs.
 

@@ -27,8 +27,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-# M7 carries almost no signal wires, so its straps are wide.
-add_pdn_stripe -grid core -layer M7 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 2.0
+# M7 carries almost no signal wires, so it takes dense straps. The deck
+# allows no M7 line wider than 0.64 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 2.0
 
 # M8 and M9 are as dense as the deck's 1 um spacing of wide metal allows,
 # since the drop is judged from the bumps alone. M9 pairs repeat every 50/9 um,
