@@ -21,7 +21,8 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Extraction took about 10 ps of hold from this estimate in the first pass.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 

@@ -9,7 +9,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# The paths that miss here cross between the AHB and core trees or come from
+# the mux's synchronisers, and have setup to spare in every mode. Extraction
+# took about 10 ps of hold from the placement estimate in the first pass, so
+# the margin is twice that, and the ECO stage seldom has to route.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
