@@ -49,8 +49,27 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+# The router can stop on a pin of a net that the repair did not touch, which
+# then has no access point (DRT-1231). That net loses its wires as well, and
+# the router runs again.
+set attempts 0
+while {[dict size $touched] && [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco: routing again without the wires of [$net getName]"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
 }
 
 global_connect
