@@ -27,7 +27,22 @@ repair_timing -setup -repair_tns 100
 # Only true misses are repaired here. A round with a 5 ps margin touched two
 # nets, and the router then stopped on a pin of an untouched net (DRT-1231).
 repair_timing -hold -max_buffer_percent 5
+
+# Unchanged cells are locked while the new and resized ones are legalised, so
+# that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched {}
@@ -51,11 +66,14 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 # The router can stop on a pin of a net that the repair did not touch, which
 # then has no access point (DRT-1231). That net loses its wires as well, and
-# the router runs again.
+# the router runs again. The error carries only its code, so the pin comes
+# from the router's log.
 set attempts 0
-while {[dict size $touched] && [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]} {
+while {[dict size $touched] && [catch {tee -variable route_log {
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+  }} message]} {
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempts > 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error $message
   }
   set slash [string last / $pin_name]
