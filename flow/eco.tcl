@@ -17,9 +17,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # where every cell stands before the repair
+# The kit's threshold flavours of a cell share one layout, so a swap between
+# them keeps the cell's wires. The key drops the flavour from the master.
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  dict set places [$inst getName] [list $footprint {*}[$inst getLocation]]
+}
+set connections {}
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    dict set connections [$inst getName]/[[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
 }
 
 global_route -start_incremental
@@ -33,8 +43,9 @@ repair_timing -hold -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-      && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      && [dict get $places $name] eq [list $footprint {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -44,16 +55,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new, resized or moved cells lose their wires and are routed again.
+# Nets of new, resized or moved cells lose their wires and are routed again,
+# and so do nets that moved to another pin of their cell.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  set unchanged [expr {[dict exists $places $name] && [dict get $places $name] eq [list $footprint {*}[$inst getLocation]]}]
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {$unchanged && [dict get $connections $name/[[$pin getMTerm] getName]] eq [$net getName]} continue
+    dict set touched [$net getName] $net
   }
 }
 foreach net [dict values $touched] {
