@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Threshold swaps come first, since they need no new wires. In the clean
+# run eight of them took func_a from -9.7 to +10.0 ps, where the full move
+# list swapped a pin as well and sent the router over the whole die.
+repair_timing -setup -repair_tns 100 -sequence vt_swap
 repair_timing -setup -repair_tns 100
 # Only true misses are repaired here. A round with a 5 ps margin touched two
 # nets, and the router then stopped on a pin of an untouched net (DRT-1231).
