@@ -32,11 +32,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
 # Threshold swaps come first, since they need no new wires. In the clean
 # run eight of them took func_a from -9.7 to +10.0 ps, where the full move
-# list swapped a pin as well and sent the router over the whole die.
+# list swapped a pin as well and sent the router over the whole die. They
+# run before incremental global routing starts, which would otherwise take
+# the wires off every net of a swapped cell.
 repair_timing -setup -repair_tns 100 -sequence vt_swap
+
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
 # Only true misses are repaired here. A round with a 5 ps margin touched two
 # nets, and the router then stopped on a pin of an untouched net (DRT-1231).
@@ -79,8 +82,16 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+
+# Any other net that has lost its wires is routed again too.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
 # The router can stop on a pin of a net that the repair did not touch, which
 # then has no access point (DRT-1231). That net loses its wires as well, and
 # the router runs again. The error carries only its code, so the pin comes
