@@ -103,18 +103,21 @@ $(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)
 $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
 
 # last repair on extracted parasitics
-$(STAMPS)/eco: flow/eco.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/eco_swaps.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
 	@$(stamp)
 
 # One round a mode, the main mode last; each round reads the parasitics of
-# the database that it starts from.
+# the database that it starts from. A session of its own finds the threshold
+# swaps, which the round applies before its other repairs.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	input=$(BUILD)/5_2_route.odb; \
 	for mode in func_b shift func_a; do \
 	  output=$(BUILD)/5_3_eco_$$mode.odb; \
 	  INPUT=$$input SPEF=$${input%.odb}.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$mode.log 2>&1 \
 	    || (tail -20 $(LOGS)/extract_$$mode.log; exit 1); \
-	  INPUT=$$input SPEF=$${input%.odb}.spef OUTPUT=$$output REPORT_DIR=$(REPORTS) SIGNOFF_MODE=$$mode \
+	  INPUT=$$input SPEF=$${input%.odb}.spef SWAPS=$${output%.odb}.swaps SIGNOFF_MODE=$$mode \
+	    $(OPENROAD) flow/eco_swaps.tcl > $(LOGS)/eco_swaps_$$mode.log 2>&1 || (tail -20 $(LOGS)/eco_swaps_$$mode.log; exit 1); \
+	  INPUT=$$input SPEF=$${input%.odb}.spef SWAPS=$${output%.odb}.swaps OUTPUT=$$output REPORT_DIR=$(REPORTS) SIGNOFF_MODE=$$mode \
 	    $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$mode.log 2>&1 || (tail -20 $(LOGS)/eco_$$mode.log; exit 1); \
 	  input=$$output; \
 	done; \

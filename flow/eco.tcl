@@ -1,11 +1,23 @@
 # Last setup and hold repair on the routed database, on extracted parasitics
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# threshold swaps from the session before
+# The kit's flavours of a cell share one layout, so the wires stay. The swaps
+# go in before the constraints are read, while no tool watches the database.
+set swaps [open $::env(SWAPS)]
+foreach line [split [string trim [read $swaps]] \n] {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  puts "eco: $name now $master"
+}
+close $swaps
+
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
 set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
-set block [ord::get_db_block]
 
 # The routed wires come extracted with the kit's rules, as sign-off extracts
 # them, from a session of their own, since extraction drops the router's
@@ -31,13 +43,6 @@ foreach inst [$block getInsts] {
     dict set connections [$inst getName]/[[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
 }
-
-# Threshold swaps come first, since they need no new wires. In the clean
-# run eight of them took func_a from -9.7 to +10.0 ps, where the full move
-# list swapped a pin as well and sent the router over the whole die. They
-# run before incremental global routing starts, which would otherwise take
-# the wires off every net of a swapped cell.
-repair_timing -setup -repair_tns 100 -sequence vt_swap
 
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
