@@ -242,12 +242,14 @@ foreach pair $sram_pairs {
 }
 
 # scan chains, traced from scan_in to scan_out
-# Buffers and inverters that repair puts on a chain are passed through.
+# Buffers and inverters that repair puts on a chain are passed through,
+# however many: hold repair in shift strings several between a scan port
+# and its first flop.
 proc chain_fanout {net} {
   set nets [list $net]
   set flops {}
   set ports {}
-  foreach level {0 1 2 3 4} {
+  for {set level 0} {$level < 100 && [llength $nets]} {incr level} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
