@@ -48,7 +48,7 @@ First review
      - With an LVT mux path (about 122 ps), a 50 ps trunk and a stock tree of 260 to 300 ps, insertion is 410 to 470 ps against 350 ps.
      - high
      - Every cell from the pin to the tree root is SLVT, the trunk to the core centre is our own on upper layers, and the tree gets about 210 ps. The floorplan is not frozen before a tree trial measures it.
-     - ``make check-clock-tree`` on the routed design with extracted parasitics (run ``2026-12-21-first-route``): 332.4 ps insertion and 24.6 ps skew in mode A, 329.5 and 24.6 ps in mode B, at SS; a stock tree had missed (473 ps, 97 ps)
+     - ``make check-clock-tree`` on the routed design with extracted parasitics (run ``2026-12-21-first-route``): 332.4 ps insertion and 24.6 ps skew in mode A, 329.5 and 24.6 ps in mode B, at SS; a stock tree had missed (473 ps, 97 ps). Run ``2026-12-22-clean-signoff``: see its record
    * - R7
      - The locked cell ceiling of 100,000 lets 150,000 synthesised cells pass, and there is no bound on clock latency or skew.
      - medium
@@ -63,7 +63,7 @@ First review
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium
      - The drop analysis is fed only at the chip's bump points, one a rail every 50 um on the M9 mesh, and the mesh is densest over the SRAM row.
-     - ``signoff`` check ir with those sources (run ``2026-12-21-first-route``): VDD 3.44% and VSS 5.81% at the two ends of the SRAM row, against 3%; open
+     - ``signoff`` check ir with those sources: VDD 3.44% and VSS 5.81% in run ``2026-12-21-first-route``; after M7 to M9 were filled as far as the deck allows, VDD 1.43% and VSS 2.15% against 3% in run ``2026-12-22-clean-signoff`` (passes)
    * - R10
      - The plan's 53% over the core less the keep-out reads 48.5% as the sign-off utilisation, which divides by the whole core.
      - low

@@ -275,7 +275,13 @@ Routing, ECO and hand-off
 
 From the tree on, every stage loads the slow and the fast corner
 (``flow/corners.tcl``), so that setup is repaired at SS and hold at SS and FF,
-as sign-off checks them. Signals route on M2 to M7 and clocks on M4 to M7; M1
+as sign-off checks them. A session holds the constraints of one mode, so
+after the tree and its repair in mode A, a session each repairs hold in mode
+B and in shift (``flow/hold_mode.tcl``) with a margin of 20 ps. Those paths
+cross between the AHB and core trees, come from the mux's synchronisers, or
+are core paths shared with mode A, and have setup to spare. Global routing
+repairs mode A with a hold margin of 15 ps. Both margins cover the 10 ps or
+so that extraction takes from the estimates. Signals route on M2 to M7 and clocks on M4 to M7; M1
 carries only the cells' own pins and rails, and M8 and M9 only the grid. The
 keep-out's obstructions leave M6 and M7 to cross it. Global routing runs with
 the platform's adjustment of 0.25 on every layer, repairs setup and hold on
@@ -283,12 +289,20 @@ its parasitics and legalizes. The kit's technology file has no antenna rules,
 so the antenna check after detailed routing finds nothing by construction.
 Fillers and decaps go in after detailed routing.
 
-The ECO stage (``flow/eco.tcl``) works on the routed database. A session of
-its own extracts the wires with the kit's rules (``flow/extract.tcl``), since
-extraction drops the router's patches from the database it reads. The ECO
-reads that SPEF for both corners, removes the fillers, repairs setup and
-hold, legalizes, removes the wires of every net whose cells were added,
-resized or moved, routes those again and puts the fillers back.
+The ECO stage works on the routed database in one round a mode, mode A
+last. Each round extracts the wires with the kit's rules in a session of its
+own (``flow/extract.tcl``), since extraction drops the router's patches from
+the database it reads, and reads that SPEF for both corners. Setup is mended
+first by threshold swaps, which keep every wire, since the kit's flavours of a
+cell share one layout. A session that is thrown away finds them
+(``flow/eco_swaps.tcl``), because the resizer makes its swaps only while
+incremental global routing runs, and that takes the swapped cells' wires
+off. The round (``flow/eco.tcl``) applies the swaps through the database,
+then repairs what is left of setup and true hold misses, legalizes the new
+cells around locked ones, and routes again the nets of every cell that was
+added, resized or moved, and any net that lost its wires. When the router
+stops on a pin without an access point (DRT-1231), that pin's net loses its
+wires too and the router runs again.
 
 ``make views`` writes the hand-off views from the final database: the GDS
 (merged by the ORFS ``do-gds`` step from our DEF), an abstract LEF, Liberty

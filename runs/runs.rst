@@ -108,3 +108,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-22-clean-signoff``
+     - ``caaf6a2``, from a fresh clone
+     - sign-off (SIGNOFF PASS)
+     - 2
+     - 65,810 synthesised, 69,528 placed
+     - +10.0 / +333.3 / +339.4 (sign-off, extracted)
+     - 0
+     - +8.6 ps (func_a and func_b), +7.5 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
