@@ -4,7 +4,7 @@ Clean sign-off run
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty
 build folder. It was started on commit ``7d23261``. The grid and hold-margin
 fixes below landed while it ran, each before the first stage that reads the
-changed file. The ECO stage then failed three times and was mended each time
+changed file. The ECO stage then failed or was stopped four times and was mended each time
 (section ECO), and make was started again in the same folder, where the
 content stamps kept every stage before the ECO. So every stage ran the files
 of commit ``caaf6a2``, and the RTL is that of the freeze. The run took from
@@ -33,22 +33,22 @@ wiring rebuilt by each candidate grid and solved as sign-off solves it (same
 resistances, instance powers and bump points). The first row reproduces
 that run's sign-off figures.
 
-===========================================================  ========  ========
-grid above M6                                                VDD       VSS
-===========================================================  ========  ========
-first pass: M7 0.544/10.8, M8 1.6/10.8 (5.4 over SRAMs),     3.44%     5.81%
-M9 1.6 under the bump columns
-M7 1.0/5.4, M8 1.8/5.6, M9 1.75/5.556                        1.43%     2.07%
-M7 0.544/5.4, M8 1.8/5.6, M9 1.75/5.556                      1.55%     2.32%
-M7 0.544/3.6, M8 1.8/5.6, M9 1.75/5.556 (taken)              1.46%     2.10%
-===========================================================  ========  ========
+==================================================  ========  ========
+grid above M6 (width/pitch in um)                   VDD       VSS
+==================================================  ========  ========
+first pass: M7 0.544/10.8, M8 1.6/10.8, M9 1.6      3.44%     5.81%
+M7 1.0/5.4, M8 1.8/5.6, M9 1.75/5.556               1.43%     2.07%
+M7 0.544/5.4, M8 1.8/5.6, M9 1.75/5.556             1.55%     2.32%
+M7 0.544/3.6, M8 1.8/5.6, M9 1.75/5.556             1.46%     2.10%
+==================================================  ========  ========
 
-The 1 um M7 straps broke M7.W.2 (no M7 line wider than 0.64 um) on a trial
-GDS, so M7 keeps 0.544 um and comes more often instead. The taken grid passed
-sign-off's drc on a trial GDS of the first pass's cells without their
-signal wires. Earlier trials in which
-the M9 pairs came out in the wrong order, with the bumps over the other net's
-strap, are left out.
+The first pass had M8 at 5.4 um over the SRAM row and one M9 strap under
+each bump column. The last row is the grid taken. The 1 um M7 straps broke
+M7.W.2 (no M7 line wider than 0.64 um) on a trial GDS, so M7 keeps 0.544 um
+and comes more often instead. The taken grid passed sign-off's drc on a trial GDS of the
+first pass's cells without their signal wires. Earlier trials in which the M9
+pairs came out in the wrong order, with the bumps over the other net's strap,
+are left out.
 
 Stages
 ------
@@ -76,26 +76,22 @@ The ECO rounds read extracted wires. func_b and shift needed nothing (hold
 +8.6 and +6.4 ps, setup over 300 ps). func_a came in at -9.66 ps on six
 endpoints in the skew estimator, 10 ps below the global-route estimate.
 
-==========================================  ==========================================
-attempt                                     outcome
-==========================================  ==========================================
-full move list                              7 threshold swaps and 1 pin swap, 25 nets
-                                            off; router stopped on DRT-1231 at
-                                            ``u_spur_search/list_valid[2]/SE``, an
-                                            untouched scan enable pin
-swapped cells keep their wires, retry       2 nets off; the same DRT-1231; the retry
-after DRT-1231                              took the pin's net off and the router then
-                                            worked over the whole die (6,495 markers
-                                            at 60%), stopped
-threshold swaps first                       8 swaps, +10.0 ps, no net routed; but
-                                            sign-off found 30 open nets, since
-                                            incremental global routing had taken the
-                                            swapped cells' wires off
-swaps before incremental routing            the swap crashed in the router's callback
-                                            (signal 11)
-swaps found in a session of their own,      8 swaps, +10.0 ps, wires kept, no net
-applied through the database                routed
-==========================================  ==========================================
+1. Full move list: 7 threshold swaps and 1 pin swap took 25 nets off, and
+   the router stopped on DRT-1231 at ``u_spur_search/list_valid[2]/SE``, a
+   scan enable pin that the repair had not touched. The Tcl error carried
+   only the code.
+2. Swapped cells keep their wires, and a retry after DRT-1231 reads the pin
+   from the router's log: 2 nets off, the same DRT-1231, and after the
+   retry took that pin's net off the router worked over the whole die
+   (6,495 markers at 60%). It was stopped.
+3. Threshold swaps first: 8 swaps gave +10.0 ps with no net to route, but
+   sign-off then found 30 open nets, because incremental global routing had
+   taken the wires off every net of a swapped cell.
+4. Swaps before incremental routing: the swap crashed in the router's
+   callback (signal 11 in ``addDirtyNet``).
+5. Swaps found in a session of their own and applied through the database:
+   8 swaps, +10.0 ps, every wire kept, no net routed. This is the flow of
+   commit ``caaf6a2``.
 
 Sign-off
 --------
