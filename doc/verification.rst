@@ -268,9 +268,14 @@ Running it::
    scripts/run_scan_flush --db build/flow/3_placed.odb
    scripts/run_scan_flush --break 3            # must fail: one flop of chain 3 bypassed
 
-On the final database of run ``2026-12-21-first-route`` all eight chains
-passed: seven core chains of 791 or 792 flops and the AHB chain of 100,
-5,642 scan flops traced, 1,048 shift cycles, in about 2 minutes. On an
+On the final databases of runs ``2026-12-21-first-route`` and
+``2026-12-22-clean-signoff`` all eight chains passed: seven core chains of
+791 or 792 flops and the AHB chain of 100, 5,642 scan flops traced, 1,048
+shift cycles, in about 2 minutes. In the second run hold repair in shift had
+put several buffers between some ``scan_in`` ports and their first flops,
+which the flush passes through; the floorplan check's own chain trace
+followed at most five and failed there, until it was made to follow any
+number. On an
 earlier placed database, ``--break 3`` failed with 403 flops of chain 3 on no
 chain, and a report with one flop removed failed on chain 2, both with exit
 code 1.
