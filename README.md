@@ -81,12 +81,14 @@ Open:
 - Sign-off's drc check runs the deck on a sample of 62 of the die's 308
   windows, as the command does by default.
 - `make signoff` has not yet passed in one go. In the clean run the ECO
-  stage failed three times and was mended between attempts, make resumed at
-  the ECO with every earlier stage kept, and the floorplan check then failed
-  on its own chain trace (run record `runs/2026-12-22-clean-signoff.rst`).
-  An uninterrupted run of the landed commit is the next check.
+  stage failed or was stopped four times and was mended between attempts,
+  make resumed at the ECO with every earlier stage kept, and the floorplan
+  check then failed on its own chain trace (run record
+  `runs/2026-12-22-clean-signoff.rst`). An uninterrupted run of the landed
+  commit is the next check.
 - The core tree's insertion of 341.7 ps leaves 8 ps to its 350 ps budget.
-- CI_LINE
+- CI takes about 29 minutes, over the 20-minute aim; global placement is
+  about 15 of them.
 
 ## Using the repository
 
@@ -104,7 +106,7 @@ It runs `signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants`
 the flow through global placement and scan stitching with its constraint,
 macro and supply checks, `signoff run --early` on the globally placed
 database, and the project's floorplan check. A clean clone with an empty
-HOME passed it in 34.8 minutes at commit `2d7b342`.
+HOME passed it in 28.5 minutes at commit `4b01c85`.
 
 Other targets:
 
