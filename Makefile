@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place route views ci-flow check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 # A stage that fails leaves no output behind that a later make would take as built.
@@ -103,22 +103,16 @@ $(eval $(call stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb,$(LATE)
 $(eval $(call stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb,$(LATE)))
 
 # last repair on extracted parasitics
-$(STAMPS)/eco: flow/eco.tcl flow/eco_swaps.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco: flow/eco_round.sh flow/eco.tcl flow/eco_swaps.tcl flow/extract.tcl $(LATE) $(BUILD)/5_2_route.odb FORCE
 	@$(stamp)
 
 # One round a mode, the main mode last; each round reads the parasitics of
-# the database that it starts from. A session of its own finds the threshold
-# swaps, which the round applies before its other repairs.
+# the database that it starts from.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	input=$(BUILD)/5_2_route.odb; \
 	for mode in func_b shift func_a; do \
 	  output=$(BUILD)/5_3_eco_$$mode.odb; \
-	  INPUT=$$input SPEF=$${input%.odb}.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$mode.log 2>&1 \
-	    || (tail -20 $(LOGS)/extract_$$mode.log; exit 1); \
-	  INPUT=$$input SPEF=$${input%.odb}.spef SWAPS=$${output%.odb}.swaps SIGNOFF_MODE=$$mode \
-	    $(OPENROAD) flow/eco_swaps.tcl > $(LOGS)/eco_swaps_$$mode.log 2>&1 || (tail -20 $(LOGS)/eco_swaps_$$mode.log; exit 1); \
-	  INPUT=$$input SPEF=$${input%.odb}.spef SWAPS=$${output%.odb}.swaps OUTPUT=$$output REPORT_DIR=$(REPORTS) SIGNOFF_MODE=$$mode \
-	    $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$mode.log 2>&1 || (tail -20 $(LOGS)/eco_$$mode.log; exit 1); \
+	  OPENROAD='$(OPENROAD)' LOGS=$(LOGS) REPORT_DIR=$(REPORTS) flow/eco_round.sh $$input $$output $$mode; \
 	  input=$$output; \
 	done; \
 	cp $$input $@
@@ -181,11 +175,11 @@ check-clock-tree: $(CTS_DB)
 	done
 
 # CI: through global placement and scan stitching, then constraints, macros and supplies
-ci-flow: $(BUILD)/3_scan.odb
+ci-flow: $(addprefix ci-mode-,$(MODES))
+ci-mode-%: $(BUILD)/3_scan.odb
 	@mkdir -p $(REPORTS)
-	for mode in $(MODES); do \
-	  INPUT=$< SIGNOFF_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_$$mode.txt; \
-	done
+	INPUT=$< SIGNOFF_MODE=$* openroad -threads 2 -no_init -exit flow/ci_checks.tcl > $(REPORTS)/ci_$*.txt 2>&1 \
+	  || status=1; cat $(REPORTS)/ci_$*.txt; exit $${status:-0}
 
 # sign-off's early checks, on the placed database or EARLY_DB=...
 EARLY_DB ?= $(BUILD)/3_placed.odb
@@ -238,7 +232,22 @@ signoff: views
 	$(MAKE) check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
-# CI: the bench, the flow through scan stitching, early sign-off and the floorplan check
-ci: bench ci-flow
-	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb
-	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb
+# CI: the bench runs beside synthesis, which takes one core, and the checks
+# of the three modes, early sign-off and the floorplan check run side by side
+# on the stitched placement, at thread counts that fit 15 cores.
+CI_LOGS := build/ci
+ci:
+	@mkdir -p $(CI_LOGS)
+	$(MAKE) bench THREADS=6 > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) $(BUILD)/3_scan.odb || status=1; \
+	wait $$bench || status=1; \
+	cat $(CI_LOGS)/bench.log; \
+	exit $$status
+	$(MAKE) -j 5 --output-sync=target ci-flow ci-early ci-floorplan
+
+ci-early:
+	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb THREADS=6
+
+ci-floorplan:
+	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb THREADS=1

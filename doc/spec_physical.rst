@@ -260,7 +260,7 @@ output, so every stage inverts.
 =======  ======  ==========
 chain    domain  flops
 =======  ======  ==========
-0 to 6   core    802 or 803
+0 to 6   core    791 or 792
 7        AHB     100
 =======  ======  ==========
 

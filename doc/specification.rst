@@ -14,7 +14,7 @@ The block is one flat level, ``tsc``, in ASAP7 with eight SRAM macros and
 about 50,000 placed standard cells. It closes at 1.0 GHz from ``clk_a`` and at
 750 MHz from ``clk_b`` on one layout and one clock tree. The port list, the
 register map and every behaviour that a testbench checks are in the interface
-specification (``doc/interface.rst``, section Ports and section Registers).
+specification, sections Ports and Registers.
 The correction filter follows the paper on two-rate based multivariate
 polynomial impulse response reconstructors, Sections III and IV.
 
@@ -57,11 +57,40 @@ scale sine) over that range, within a band that grows with the number of
 terms: 0.22 of Nyquist with two, 0.40 with three and 0.80 with four.
 
 ``TERMS`` in ``tsc_pkg`` sets how many terms are built (2 to 4), and it is
-set to come nearest 50,000 placed cells. Full syntheses gave 66,205 cells
-with two terms and 75,014 with three, so ``TERMS`` is 2 and the correction
-band is 0.22 of Nyquist (440 MHz in mode A, 330 MHz in mode B). The
-background loop takes no reference tone above that band. Throughput is four
-samples per clock for every value.
+set to come nearest the first estimate of 50,000 placed cells. Full
+syntheses gave 66,205 cells with two terms and 75,014 with three, so
+``TERMS`` is 2 and the correction band is 0.22 of Nyquist (440 MHz in mode A,
+330 MHz in mode B). The background loop takes no reference tone above that
+band. Throughput is four samples per clock for every value.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate scaled with the terms of the correction path, but the
+background engine does not depend on ``TERMS`` and is about 41,000 cells on
+its own. The planned size is therefore taken by unit from the synthesis of
+the frozen RTL with ``TERMS`` = 2 (run record Size by unit), and it replaces
+the first estimate.
+
+==============================================  ======================================  ======
+unit                                            instances                               cells
+==============================================  ======================================  ======
+correction path                                 ``u_correction``                        21,832
+capture                                         ``u_capture``                           654
+FFT                                             ``u_fft``                               10,714
+averager                                        ``u_averager``                          13,646
+spur search                                     ``u_spur_search``                       4,235
+skew estimator                                  ``u_skew_estimator``                    3,707
+loop filter and weight calculation              ``u_loop_filter``                       8,377
+registers, AHB slave and crossing               ``u_regs``, ``u_ahb_slave``, ``u_cdc``  2,509
+clock mux, switch control, reset synchronisers  the rest                                136
+total at synthesis                                                                      65,810
+==============================================  ======================================  ======
+
+Placement adds port and tree buffers and the hold buffers of three modes,
+and removes the combinational cells that drive nothing. In the clean
+sign-off run that came to 69,528 placed cells, so the plan is about 66,000
+cells at synthesis and about 70,000 placed.
 
 Gaps in ``adc_valid``
 ~~~~~~~~~~~~~~~~~~~~~

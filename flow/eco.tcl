@@ -45,6 +45,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Nets on which an earlier attempt of this round stopped the router lose their
+# wires up front, in a session that starts again from the round's input.
+set unroute {}
+if {[info exists ::env(UNROUTE)] && [file exists $::env(UNROUTE)]} {
+  set unroute_file [open $::env(UNROUTE)]
+  set unroute [split [string trim [read $unroute_file]] \n]
+  close $unroute_file
+}
+foreach name $unroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $name routed again"
+}
+
 repair_timing -setup -repair_tns 100
 # Only true misses are repaired here. A round with a 5 ps margin touched two
 # nets, and the router then stopped on a pin of an untouched net (DRT-1231).
@@ -89,38 +109,71 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-# Any other net that has lost its wires is routed again too.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
+# The last attempt of a round routes every net again from the global routes.
+if {[info exists ::env(REROUTE_ALL)] && $::env(REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco: every net routed again"
+}
+
+# Any other net that has lost its wires is routed again too.
+proc unrouted_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+foreach net [unrouted_nets $block] {
+  dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets routed again"
+
 # The router can stop on a pin of a net that the repair did not touch, which
-# then has no access point (DRT-1231). That net loses its wires as well, and
-# the router runs again. The error carries only its code, so the pin comes
-# from the router's log.
-set attempts 0
-while {[dict size $touched] && [catch {tee -variable route_log {
-    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-  }} message]} {
-  incr attempts
-  if {$attempts > 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
+# then has no access point (DRT-1231). A second try in the same session
+# worked over the whole die, so the round starts again from its input with
+# that net unrouted: the pin goes to the UNROUTE file and the session exits
+# with code 3. The error carries only its code, so the pin comes from the log.
+if {[dict size $touched]} {
+  if {[catch {tee -variable route_log {
+      detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+    }} message]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin_name: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set unroute_file [open $::env(UNROUTE) a]
+    puts $unroute_file [$net getName]
+    close $unroute_file
+    puts "eco: DRT-1231 at $pin_name, net [$net getName] goes unrouted in the next attempt"
+    exit 3
   }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error $message
+
+  # A net left open or a marker left by the router fails the round here,
+  # since sign-off's deck samples only part of the die.
+  set open [unrouted_nets $block]
+  if {[llength $open]} {
+    error "eco: [llength $open] nets without wires after routing, first [[lindex $open 0] getName]"
   }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "eco: routing again without the wires of [$net getName]"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  if {![llength $counts]} {
+    error "eco: the router's log gives no count of violations"
   }
-  global_route -end_incremental
+  set markers [lindex $counts end]
+  if {$markers} {
+    error "eco: the router left $markers markers"
+  }
 }
 
 global_connect

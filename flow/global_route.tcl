@@ -20,8 +20,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
-# Extraction took about 10 ps of hold from this estimate in the first pass.
+# Extraction of the routed wires took about 10 ps of setup and of hold from
+# these estimates in the clean run, so both are repaired with margin, and the
+# ECO is left with threshold swaps.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt

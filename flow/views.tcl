@@ -1,4 +1,4 @@
-# Hand-off views of one corner: abstract LEF, Liberty and the mode's SDC
+# Hand-off views of one corner: abstract LEF and Liberty
 set corner $::env(VIEW_CORNER)
 set corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 set ::env(TIMING_VIEW) 1

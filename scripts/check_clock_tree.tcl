@@ -90,6 +90,68 @@ set skew [expr {$insertion - $first}]
 puts [format "check_clock_tree: %s: %d sinks, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
   $mode $count $insertion $late_pin $first $early_pin $skew]
 
+# insertion by part, along the clock path of the latest sink
+# Ahead of the mux output the arrivals are those of the source clock.
+proc late_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock" [$path tag]]} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+set source [dict get {func_a clk_a func_b clk_b} $::env(SIGNOFF_MODE)]
+proc clock_arrival {pin} {
+  foreach clock [list core_clk $::source] {
+    set time [late_arrival $pin $clock]
+    if {$time ne ""} {
+      return $time
+    }
+  }
+  return ""
+}
+# Walking back, each cell's input on the clock path is the one that the
+# source clock reaches.
+set path [list [get_pins $late_pin]]
+set pin [get_pins $late_pin]
+while {1} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    break
+  }
+  if {[llength $driver] != 1} {
+    puts "check_clock_tree: $mode: FAIL no single driver on the clock path at [get_full_name $pin]"
+    exit 1
+  }
+  set path [linsert $path 0 $driver]
+  set pin ""
+  foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    if {[clock_arrival $input] ne ""} {
+      set pin $input
+    }
+  }
+  if {$pin eq ""} {
+    puts "check_clock_tree: $mode: FAIL the clock path ends at [get_full_name $driver]"
+    exit 1
+  }
+}
+set path [linsert $path 0 [sta::find_pin $source]]
+set previous 0.0
+foreach pin $path {
+  set time [clock_arrival $pin]
+  set cell [expr {[get_full_name $pin] eq $source ? "port" : [get_property [get_cells -of_objects $pin] ref_name]}]
+  puts [format "check_clock_tree: %s: path %-40s %-24s %7.1f ps  +%6.1f" $mode [get_full_name $pin] $cell $time [expr {$time - $previous}]]
+  set previous $time
+}
+
 set failures {}
 if {$unbuffered} {
   lappend failures "$unbuffered sinks hang on the mux output: no tree is built"

@@ -102,3 +102,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13.0
+
+# outline frozen with the RTL: 217.944 x 136.080 um die
+[[goal]]
+figure = "die_area_um2"
+max = 29658

@@ -142,6 +142,3 @@ max = 217.944
 figure = "die_height_um"
 max = 136.080
 
-[[goal]]
-figure = "die_area_um2"
-max = 29658

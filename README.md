@@ -133,5 +133,6 @@ Other targets:
 - `doc/specification.rst`: the plan, with its floorplan and clocking
 - `doc/interface.rst`: ports, registers, resets and collisions
 - `doc/design_review.rst`: the findings of the plan reviews and their covers
+- `doc/integration.rst`: clocks, switch sequence, resets, scan hook-up, port budgets, supply and hand-off views for the chip
 - `doc/verification.rst`: the testbench and the project's own simulations
 - `runs/`: the table of runs and a record of each run that decided something
