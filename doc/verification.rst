@@ -15,18 +15,19 @@ missing tool, a compile error or a time-out.
 Sign-off testbench
 ------------------
 
-The testbench in ``tb/`` is written from the interface specification and
-is run by the sign-off command on the RTL, on the netlists and under
-mutants. It sees the block only at its ports, compares every valid output group
-with the reference model's expected output from ``tests/cases/``, and has
-twelve runs, all of them in ``design.json``:
+The testbench in ``tb/`` is written from the interface specification and the
+unit sections of the specification, and is run by the sign-off command on
+the RTL, on the netlists and under mutants. It sees the block only at its
+ports, compares every valid output group with the reference model's expected
+output from ``tests/cases/``, and has twelve runs, all of them in
+``design.json``:
 
 =============================  ==================================================================
 run                            checks
 =============================  ==================================================================
 ``test=workload``              mode A at 1.0 GHz, every group valid, bank A weights, bit-exact output; prints the throughput and latency figures
 ``test=func_b``                mode B at 750 MHz after the software switch sequence, bit-exact output
-``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps
+``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps; then a set of two raw blocks with FFT exponents 7 and 8, whose 512 ``AVG_POW`` words must equal the model's
 ``test=registers``             the register map, ERROR cases, back-to-back transfers, ``irq`` and the collisions of the interface specification
 ``test=core_reset``            core reset in mid-traffic and in mode B, the first access and first sample after it, the twiddle table kept
 ``test=ahb_reset``             ``hresetn`` alone in mode B with writes and a read in flight, and a read in the first cycle after it
@@ -34,15 +35,97 @@ run                            checks
 ``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load
 =============================  ==================================================================
 
-The mutants of the sign-off command are caught at 27 of 30 in the full draw
-and 17 of 20 in control logic, and the runs reach 96.4% of the RTL's lines and
-93.7% of its branches (``make bench``, commit of the RTL freeze). The
-survivors change nothing at the ports under the stated clocks and resets: the
-interlock term of ``request_b`` matters only if ``clk_a`` were slower than
-``clk_b``, and the others are redundant terms (the reset of ``span_valid``,
-the clear of ``settle_count``, an empty-entry test in the spur search, the FFT
-exponent after an abort, the mode tag taken at the end of an estimate). They
-are weaknesses of the bench only in that no port test can reach them.
+The set of two blocks in ``test=gaps`` uses the case ``exponent`` that
+``make cases`` writes: two runs of 256 valid groups, each after one invalid
+group, so that raw capture takes each run as a whole block. The second tone
+is 6 dB louder and needs one more halved FFT pass, so the second block raises
+the set's scale and the words of the first are halved twice on the way.
+
+Every rate switch made while output flows is also timed at the ports, from
+the mux description and the switch table of the clocking specification.
+``dout_valid`` is launched low at W+2, so the next edge of the old clock is
+W+3, its last one. The new source opens on the second new-clock edge after
+W+3 and gives N0 on the third, groups are taken again from N11, and the
+first group with a whole filter span is taken three edges later. Its result
+is launched ``LATENCY`` - 1 edges after that, so ``dout_valid`` must rise at
+exactly the 28th new-clock edge after W+3. The bench keeps the times of the
+rising edges of both clocks and counts them. A new-clock edge at the same
+instant as W+3 may be taken either way by the mux synchroniser, so 27 is then
+accepted as well, but no switch in the runs met that case. Eleven switches
+are timed in this way (nine to mode B in ``test=func_b``,
+``test=registers``, ``test=core_reset`` and the three ``switch_ab`` runs,
+and two to mode A in the ``switch_ba`` runs), and all of them gave 28.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from
+``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 3``,
+run on the working tree of commit ``605ad8c`` with the testbench changes
+above. It ended with PASS for every check it ran. The earlier figures come
+from the same command on commit ``b108315`` before these changes.
+
+========================  =============  ========================
+figure                    earlier bench  now
+========================  =============  ========================
+mutants, full draw        27 of 30       29 of 30
+mutants, control logic    17 of 20       18 of 20
+lines                     96.4%          97.1% (1,632 of 1,681)
+branches                  93.7%          95.0% (677 of 713)
+simulation, twelve runs   4.1 s          4.6 s (limit 40 s)
+========================  =============  ========================
+
+Three survivors of the earlier bench are now caught:
+
+=========================  ===================================================  ==========================================
+mutant                     effect                                               caught by
+=========================  ===================================================  ==========================================
+``request_b`` interlock    ``~open_a`` stuck at 1: ``clk_b`` opens without      switch timing, edge 25 or 27 instead of
+                           waiting for ``clk_a`` to close                       28, in every switch to mode B
+clear of ``settle_count``  the decode of ``WAIT_SOURCE`` lost in the logic of   switch timing, edge 23 instead of 28, in
+                           ``settle_count``: the count runs while the mux       every switch
+                           waits, and the settling ends five edges early
+FFT exponent bit 0         stuck at 1 while the loop runs: an even exponent     ``test=gaps``: no ``SET_DONE`` within
+                           reads one higher, so the second block looks two      30,000 cycles, and 43 ``AVG_POW`` words
+                           above the first and starts a new set                 differ from the model
+=========================  ===================================================  ==========================================
+
+The first two had been taken for changes that no port could show. Both move
+the return of the output by a few cycles, which the bound of 64 cycles
+alone did not catch. The third needs blocks of different exponents in one
+set, and every block of the tone cases has exponent 7 or 9.
+
+The three that survive change nothing at the ports under the stated clocks
+and resets:
+
+* ``!list_valid[i]`` stuck at 0 in the compare of the spur search. An empty
+  entry always holds power zero, because the reset and ``set_done`` clear
+  valid bit and power together, an insert sets both, and a shift moves both.
+  A candidate must exceed its lower neighbour, so its power is at least 1
+  and beats an empty entry on power alone. The valid term is redundant.
+* The reset of ``span_valid`` in the window lost. The first core edge in
+  reset clears the input registers and the window's valid bits, so from the
+  second edge on ``span_valid`` takes zeros, and after seven edges its six
+  stages hold what the reset would have left, while the output registers
+  are held in reset. The clocking specification asks for ``core_rst_n`` low
+  for 8 cycles of the slower running clock, which gives every core
+  flip-flop at least eight edges in reset, in either mode and in a switch.
+  Only a shorter pulse, after which the specification lets part of the core
+  miss the reset, could show the mutant.
+* ``estimate_mode`` copied from ``set_mode`` in every cycle but the
+  ``FINISH`` one, instead of only in it. ``set_mode`` changes only when the
+  averager starts a new set, which it does only while the estimator is idle,
+  so in the ``FINISH`` cycle it still equals its value in the ``STORE``
+  cycle before, which the mutant has copied. The tag is read only by the
+  loop filter, with ``estimate_valid`` in the cycle after ``FINISH``, so both
+  give the same tag whenever it is read. We also tried the case directly, in
+  scratch builds that are not among the twelve runs: in the estimator-stage
+  switch in both directions, the ``RATE_B`` write was moved one cycle at a
+  time over 37 cycles, so that the abort came before and after the
+  ``FINISH`` cycle, and from B to A also in it. All 148 runs gave the same
+  result with and without the mutant. Those in which the abort came after
+  the estimate failed the run's own check that no estimate crosses the
+  switch, alike in both.
 
 One earlier survivor, ``next_ref_found`` inverted in the estimator, was
 reachable: it turns an automatic reference into ``REF_LOST`` when the next set

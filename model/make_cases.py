@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tsc_model import fft, filter, weights  # noqa: E402
+from tsc_model import fft, filter, loop, weights  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases")
@@ -102,6 +102,37 @@ def stream_case(name, samples, valid, bank, applied=(0, 0, 0, 0), tone=0):
     return out_valid
 
 
+def exponent_case(name, rng):
+    """Two runs of 256 valid groups for raw capture, each after an invalid group, so that they
+    are captured as two whole blocks. The first tone needs FFT exponent 7 and the louder
+    second one 8. NAME.pow.hex holds AVG_POW of the set of both blocks.
+    """
+    n = np.arange(4 * 256)
+    runs = []
+    for level, exponent in ((-13.5, 7), (-7.5, 8)):
+        amplitude = FULL_SCALE * 10.0 ** (level / 20.0)
+        run = codes(amplitude * np.sin(2.0 * math.pi * 100.3 * n / n.size + rng.uniform(0.0, 2.0 * math.pi))
+                    + rng.normal(0.0, 0.5, n.size))
+        runs.append((run, exponent))
+
+    lead = 4
+    samples = np.zeros(4 * GROUPS, dtype=np.int64)
+    valid = np.zeros(GROUPS, dtype=bool)
+    averager = loop.Averager()
+    averager.start_set(0, 2, 100)
+    for index, (run, exponent) in enumerate(runs):
+        first = lead + index * 257
+        samples[4 * first:4 * (first + 256)] = run
+        valid[first:first + 256] = True
+        bins, block_exponent = fft.fft_block([fft.raw_sample(code) for code in run])
+        assert block_exponent == exponent, (block_exponent, exponent)
+        averager.add_block(bins, block_exponent)
+
+    write_input(name, samples, valid)
+    write_header(name, [0, 0, 0, 0], np.zeros(4 * TERMS, dtype=np.int64), tone=100)
+    write_lines(f"{name}.pow.hex", [f"{int(word):08x}" for word in averager.power])
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     all_valid = np.ones(GROUPS, dtype=bool)
@@ -149,6 +180,9 @@ def main():
                        ("regs_single", [12000, 0, 0, 0]),
                        ("regs_clamp", [31457, -31457, 31457, -31457])):
         write_header(name, bank, weights.weights_from_skews(bank, TERMS).reshape(-1))
+
+    # a set of two blocks whose FFT exponents differ by one
+    exponent_case("exponent", np.random.default_rng(17))
 
     write_lines("twiddle.hex", [f"{word:08x}" for word in fft.twiddle_table()])
 

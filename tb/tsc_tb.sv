@@ -379,14 +379,101 @@ module tsc_tb;
     end
   endtask
 
+  // rising edges of both clocks, index 1 for clk_b
+  realtime edge_times [2][64];
+  int      clock_edges [2] = '{0, 0};
+
+  always @(posedge clk_a) begin
+    edge_times[0][clock_edges[0] % 64] = $realtime;
+    clock_edges[0]++;
+  end
+
+  always @(posedge clk_b) begin
+    edge_times[1][clock_edges[1] % 64] = $realtime;
+    clock_edges[1]++;
+  end
+
+  task automatic clock_edge(input logic b);
+    if (b)
+      @(posedge clk_b);
+    else
+      @(posedge clk_a);
+  endtask
+
+  // Switch timing at the ports, from the switch table of the clocking specification.
+  // dout_valid is launched low at W+2, and W+3 is the last edge of the old source. The new
+  // source opens on the second new-clock edge after W+3, so N0 is the third. Groups are
+  // taken again from N11, the first with a whole span is taken at N11 + span_after, and
+  // dout_valid is launched high LATENCY - 1 edges later, which is new-clock edge
+  // 3 + 10 + span_after + LATENCY after W+3. A new-clock edge at the very instant of W+3
+  // may count either way.
+  event switch_written;
+  logic switch_to_b;
+  int   switch_expected;
+
+  initial
+    forever begin : switch_timing
+      logic    fell;
+      logic    rose;
+      logic    coincident;
+      realtime last_old;
+      realtime rise_time;
+      int      count;
+      @(switch_written);
+      fell = 1'b0;
+      for (int i = 0; i < 200 && !fell; i++) begin
+        clock_edge(!switch_to_b);
+        #0.05;
+        fell = dout_valid === 1'b0;
+      end
+      if (!fell) begin
+        fail("dout_valid did not fall after the RATE write");
+        continue;
+      end
+      clock_edge(!switch_to_b);
+      last_old = $realtime;
+      rose = 1'b0;
+      for (int i = 0; i < 200 && !rose; i++) begin
+        clock_edge(switch_to_b);
+        rise_time = $realtime;
+        #0.05;
+        rose = dout_valid === 1'b1;
+      end
+      if (!rose) begin
+        fail("dout_valid did not rise within 200 edges of the new clock");
+        continue;
+      end
+      count = 0;
+      coincident = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        if (edge_times[switch_to_b][i] > last_old && edge_times[switch_to_b][i] <= rise_time)
+          count++;
+        if (edge_times[switch_to_b][i] == last_old)
+          coincident = 1'b1;
+      end
+      $display("switch to mode %s: dout_valid launched high at new-clock edge %0d after the last old edge",
+               switch_to_b ? "B" : "A", count);
+      if (coincident)
+        $display("  a new-clock edge came at the instant of the last old edge");
+      if (count != switch_expected && !(coincident && count == switch_expected - 1))
+        fail($sformatf("dout_valid launched high at new-clock edge %0d after the last old edge, not %0d",
+                       count, switch_expected));
+    end
+
   // A write of RATE_B. Its response comes only after the core has taken it, so a stream
   // that was valid must fall between the start of the write and two cycles after its end.
+  // A stream that was valid and stays valid on the new clock also gets its timing checked.
   task automatic write_rate(input logic to_b);
     int start;
     int done;
     logic was_valid;
     start = edge_count;
     was_valid = dout_valid;
+    if (was_valid && u_ddc.latency > 0) begin
+      switch_to_b = to_b;
+      switch_expected = 3 + 10 + u_ddc.span_after + u_ddc.latency;
+      -> switch_written;
+    end
     u_ahb.write(RATE, {31'h0, to_b});
     done = edge_count;
     core_cycles(3);
@@ -554,6 +641,55 @@ module tsc_tb;
 
     core_cycles(start + 12000 - edge_count);
     u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE from blocks that all meet a gap");
+    test_exponent_set();
+  endtask
+
+  // Two whole blocks in one set on raw capture, each a run of 256 valid groups after an
+  // invalid one. The FFT exponent of the second is one above that of the first, so the
+  // second raises the set's scale and the first block's words are halved twice. The set
+  // ends with the second block, and AVG_POW must equal the model's, bin for bin.
+  task automatic test_exponent_set();
+    header_t header;
+    logic [31:0] power [0:511];
+    logic [31:0] data;
+    int at_edge;
+    int differing;
+    for (int j = 0; j < 512; j++)
+      power[j] = 'x;
+    $readmemh({CASES, "exponent.pow.hex"}, power);
+    if ($isunknown(power[0]) || $isunknown(power[511])) begin
+      $display("BENCH FAIL %s: expected power of case exponent unreadable", test);
+      $finish;
+    end
+    read_header("exponent", header);
+
+    u_ahb.write(CTRL, 32'h0);
+    u_converter.stop();
+    write_twiddle();
+    u_ahb.write(BLOCKS, 32'd2);
+    u_ahb.write(IRQ_STATUS, 32'h1F);
+    u_ahb.write(IRQ_ENABLE, SET_DONE);
+    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | HOLD);
+    stream_case("exponent", header, 0);
+    u_ddc.kind = VALIDITY;
+    core_cycles(2 * 257 + 16);
+    u_converter.stop();
+
+    // block ready at about 260 and 520, each FFT 10,322 cycles, each averager pass about 530
+    next_set(30000, at_edge);
+    differing = 0;
+    for (int j = 0; j < 512; j++) begin
+      u_ahb.read(AVG_POW + 14'(4 * j), data);
+      if (data !== power[j]) begin
+        differing++;
+        if (differing <= 4)
+          fail($sformatf("AVG_POW of bin %0d is 0x%08h, the model gives 0x%08h", j, data, power[j]));
+      end
+    end
+    $display("exponent set: %0d of 512 AVG_POW words differ from the model", differing);
+    if (differing > 0)
+      fail($sformatf("%0d AVG_POW words of the two-block set differ from the model", differing));
+    u_ahb.write(CTRL, 32'h0);
   endtask
 
 
@@ -1426,7 +1562,7 @@ module tsc_tb;
     case (test)
       "workload": deadline = 60us;
       "func_b": deadline = 40us;
-      "gaps": deadline = 40us;
+      "gaps": deadline = 100us;
       "calibration": deadline = 300us;
       "registers": deadline = 60us;
       "core_reset": deadline = 60us;
