@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # layers M2 to M7, as read_constraints sets them
-tee -variable route_log {
-  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-}
+# tee runs its command as a list, without substitution, so the list is built here.
+tee -variable route_log [list detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1]
 
 # A marker left by the router stops the flow here, since sign-off's deck
 # samples only part of the die.

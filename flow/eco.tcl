@@ -141,9 +141,8 @@ puts "eco: [dict size $touched] nets routed again"
 # that net unrouted: the pin goes to the UNROUTE file and the session exits
 # with code 3. The error carries only its code, so the pin comes from the log.
 if {[dict size $touched]} {
-  if {[catch {tee -variable route_log {
-      detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-    }} message]} {
+  # tee runs its command as a list, without substitution.
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1]} message]} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $message
     }
