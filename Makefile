@@ -192,7 +192,7 @@ clean-flow:
 # model, bench and the project's own simulations
 PYTHON ?= python3
 
-.PHONY: ci bench model cases switch-sim reset-sim scan-flush picture signoff
+.PHONY: ci bench model cases switch-sim switch-netlist reset-sim scan-flush picture signoff
 
 model:
 	$(PYTHON) model/design_filter.py
@@ -209,6 +209,10 @@ bench:
 switch-sim:
 	$(PYTHON) scripts/run_switch_sim
 
+# the same switches on the final netlist, with SDF delays on the clock mux at SS and FF
+switch-netlist: $(BUILD)/6_final.odb
+	SWITCH_BUILD=$(BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist --db $(BUILD)/6_final.odb
+
 reset-sim:
 	$(PYTHON) scripts/run_reset_sim
 
@@ -221,13 +225,17 @@ picture: $(BUILD)/6_final.odb
 # Sign-off: the flow to GDS and the hand-off views, the signoff command, and
 # the project's own scripts. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
+# A failing script whose key stands in signoff/pending is a listed miss and
+# leaves the status alone, as a pending row does for the sign-off command.
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
+	listed() { grep -q "^$$1 " signoff/pending 2> /dev/null && echo "$$1: failed, listed in signoff/pending"; }; \
 	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) switch-sim || status=1; \
+	$(MAKE) switch-netlist || listed switch_netlist || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status

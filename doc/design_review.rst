@@ -58,7 +58,7 @@ First review
      - The LVT mux path's rise and fall delays leave a 487 ps low phase in every cycle of a 50% clock, switch or not.
      - medium
      - The switch is judged at the mux output with the kit cells' functional models. The distortion that the cells add in every cycle is kept small by balanced SLVT cells and reported from timing at every corner.
-     - rate-switch simulation (passes); ``make check-clock-tree`` on the routed design reports the scan mux output at 89.7 ps rising and 100.6 ps falling at SS in mode A, so each high phase is about 11 ps short of the source's
+     - rate-switch simulation (passes); ``make check-clock-tree`` on the routed design reports the scan mux output at 89.7 ps rising and 100.6 ps falling at SS in mode A, so each low phase is about 11 ps short of the source's
    * - R9
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium
@@ -100,8 +100,8 @@ Second review
    * - R14
      - After a switch the converter may still launch groups on the old clock while the core samples them on the new one, and nothing at the ports tells the converter or the DDC that the clock has changed.
      - high
-     - Software moves the converter to the new clock before it writes ``RATE_B``, and the block discards the groups of the first 8 cycles on the new source. No port reports the switch, because the port list is fixed by the plan. The block cannot detect a converter that has not followed.
-     - bench runs ``test=switch_ab`` and ``test=switch_ba`` with that sequence; a converter that does not follow is not detected
+     - The interface specification (Rate switch) defines the sequence at the ports. The converter drops ``adc_valid`` on the old clock and moves with it low, software writes ``RATE_B`` and waits for ``SWITCH_DONE``, and only then does the converter raise ``adc_valid`` on the new clock. An invalid group enters as zeros and nothing else reads the sample port, so no group launched on the other clock is taken. No port reports the switch, because the port list is fixed by the plan. The finding stays open only for what the block cannot detect, a converter that does not follow the sequence.
+     - rate-switch simulation, which checks in both directions that no group launched on the other clock is taken with ``adc_valid`` high, and fails with the converter moved before ``RATE_B`` and ``adc_valid`` kept high; open: a converter that does not follow is not detected
    * - R15
      - A reference tone at bin 128 is its own mirrored image, so its square adds coherently and drives the skew to the clamp. Bin 384 behaves the same.
      - high

@@ -134,25 +134,69 @@ enabled.
 Rate switch
 -----------
 
-When ``RATE_B`` differs from the rate in use, the block does the following.
+A rate switch is made by the converter, software and the block together, and
+the sequence below is what keeps a group launched on one clock from being
+taken with ``adc_valid`` high on the other. It is the same in both
+directions. From A to B the old clock is ``clk_a``, the new clock is
+``clk_b`` and ``RATE_B`` is written 1. From B to A it is the other way round.
 
-1. ``dout_valid`` falls within two edges of the write reaching the core,
-   and every block in flight in the background chain, and any pending weight
-   load, is discarded. If anything
-   was discarded, ``INTERRUPTED`` is set.
-2. The core clock stops low while the old source is closed, then restarts
-   from the new source. No high or low phase of the core clock is shorter
-   than 500 ps.
-3. Once the new source is in use, the weights of the new mode's skew bank
-   are loaded, the window is flushed, and ``SWITCH_DONE`` is set.
-4. Output resumes with the first group whose filter span holds only groups
-   taken on the new clock. ``dout_valid`` rises within 64 cycles of the
-   first edge of the new clock, given valid groups from that edge on.
+1. The converter drops ``adc_valid`` on the old clock, which is still the
+   core clock, and holds it low until step 6.
+2. The converter moves its output to the new clock. While it moves,
+   ``adc_valid`` stays low and ``adc_data`` may change at any time, on either
+   clock.
+3. Software writes ``RATE_B``. The write may come at any time once
+   ``adc_valid`` is low, during step 2 as well.
+4. The block switches (see below) and sets ``SWITCH_DONE`` 11 edges after the
+   first edge of the new clock.
+5. Software waits for ``SWITCH_DONE``, either through ``irq`` with
+   ``IRQ_ENABLE`` bit 2 set or by reading ``IRQ_STATUS``. Reading ``RATE``
+   until bit 1 shows the new rate and bit 2 is clear serves as well, since
+   bit 2 falls one edge before ``SWITCH_DONE`` is set.
+6. The converter raises ``adc_valid`` on the new clock, which is now the core
+   clock.
 
-The converter and the DDC are told of the switch by software, which writes
-``RATE_B`` after it has moved the converter's output to the new clock. Groups
-taken in the first 8 cycles after the new source is in use are discarded, to
-let the converter settle.
+The DDC captures ``dout_*`` on the core clock. It can move to the new clock
+at any time while ``dout_valid`` is low, which holds from a few edges after
+step 1 until the output resumes.
+
+While ``adc_valid`` is low the input registers still take ``adc_data`` at
+every edge, but an invalid group enters the window as zeros, and nothing
+else in the block reads ``adc_valid`` or ``adc_data``. A sample that changes
+inside the setup or hold window of the input registers therefore reaches no
+other logic. The block cannot tell which clock launched a group, so it does
+not detect a converter that breaks the sequence, for example one that keeps
+``adc_valid`` high while it moves, raises it before ``SWITCH_DONE``, or stays
+on the old clock. Such groups are taken with any timing against the core
+clock, and corrupt samples can leave with ``dout_valid`` high. No port or
+register reports it.
+
+In step 4 the block does the following when ``RATE_B`` differs from the rate
+in use.
+
+* Output is disabled within two edges of the write reaching the core. Every
+  block in flight in the background chain, and any pending weight load, is
+  discarded, and ``INTERRUPTED`` is set if anything was discarded. A block
+  being captured is restarted by the gap once the invalid groups reach the
+  capture unit, about ``LATENCY`` edges after ``adc_valid`` falls, and a
+  block restarted that way before the switch is not counted.
+* The core clock stops low while the old source is closed, then restarts
+  from the new source. The switch makes no high or low phase of the core
+  clock shorter than 500 ps. The duty-cycle distortion of the mux cells
+  comes on top in every cycle, switch or not, and shortens the low phase
+  in mode A by about 10 ps at the slow corner (see the verification
+  document, section Rate-switch simulation).
+* Once the new source is in use, the weights of the new mode's skew bank are
+  loaded and the window is flushed. Groups taken before ``SWITCH_DONE`` is
+  set are discarded.
+
+``dout_valid`` rises ``LATENCY`` + 3 edges after the first valid group is
+taken, once that group and the three after it fill its filter span. Output
+is therefore back within 64 cycles of the first edge of the new clock, as
+the specification requires, when the converter's first valid group is taken
+no later than 38 edges after the edge that sets ``SWITCH_DONE``
+(11 + 38 + 15 = 64). Software that polls ``IRQ_STATUS`` back to back needs 9
+to 26 edges for this in the rate-switch simulation.
 
 Resets
 ------

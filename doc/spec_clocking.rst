@@ -122,13 +122,15 @@ N10            ``flush`` falls, ``output_enable`` rises, ``switching`` falls, ``
 N11            ``SWITCH_DONE`` is set, and the input registers take valid groups again
 =============  ==========================================================================
 
-Groups taken at N0 to N10 are discarded, which covers the 8 settling cycles
-that the converter needs. ``bank_load`` comes at the start of the settling so
+Groups taken at N0 to N10 are discarded. The converter keeps ``adc_valid``
+low through the switch in any case, and raises it on the new clock only once
+software has seen ``SWITCH_DONE`` (interface specification, section Rate
+switch), so the discard guards against a converter that is early. ``bank_load`` comes at the start of the settling so
 that the loop filter has eight cycles to compute the new mode's weights
 before the first new group enters the filter. ``dout_valid`` rises once a
-group taken from N11 on has its whole filter span valid, which is
-``LATENCY`` plus the span after it, well within the 64 cycles of the
-interface specification. The same simulation gave N10 for
+group taken from N11 on has its whole filter span valid, ``LATENCY`` + 3
+edges after the first valid group, which keeps within the 64 cycles of the
+interface specification when the converter resumes within 38 edges of N11. The same simulation gave N10 for
 ``output_enable`` in every switch in both directions.
 
 The weights loaded after ``bank_load`` set neither ``LOAD_DONE`` nor

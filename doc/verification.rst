@@ -150,9 +150,12 @@ of 1024, 1600 LSB in amplitude, is driven as a valid group every cycle on the
 clock of the current mode, 200 ps after its rising edge. After boot the
 twiddle table is written, the skew banks hold (4000, -3000, 2000, -1000) in
 mode A and (-2500, 3500, -1500, 500) in mode B, ``BLOCKS`` is 1, and the loop
-runs with ``REF_MANUAL`` on bin 100. A switch moves the converter to the new
-clock first and then writes ``RATE_B`` over AHB, in the order given in the
-interface specification, section Rate switch.
+runs with ``REF_MANUAL`` on bin 100. A switch follows the sequence of the
+interface specification, section Rate switch. The converter drops
+``adc_valid`` on the core's clock and moves to the new clock, where it drives
+the tone with ``adc_valid`` low for 16 cycles before ``RATE_B`` is written.
+Software then reads ``IRQ_STATUS`` back to back until ``SWITCH_DONE`` is set,
+and the converter raises ``adc_valid`` at its next edge.
 
 Each run makes these switches:
 
@@ -181,7 +184,12 @@ The testbench probes the design by hierarchy and checks:
 * every high and low phase of ``u_clock_mux/core_clk``, the net after the OR
   and the scan mux, against 500 ps with ``$realtime``, over the whole run,
   and that ``gated_a`` and ``gated_b`` are never high together,
-* that the output drops at most two edges after ``RATE_B`` lands, that
+* at every rising edge at the mux output outside reset, that the group on
+  the port was launched by the source that made the edge whenever
+  ``adc_valid`` is high (the converter model tags every group with its
+  clock), and at every falling edge that an invalid group enters the window
+  as zeros,
+* that the output is low at most two edges after ``RATE_B`` lands, that
   ``dout_data`` is zero while ``dout_valid`` is low, and that ``dout_valid`` rises within
   64 cycles, counted from the first rising edge of the new source at the mux
   output to the edge at which the DDC first samples it high, then stays high,
@@ -189,8 +197,10 @@ The testbench probes the design by hierarchy and checks:
   that the input registers took ``LATENCY`` edges before, which catches a
   lost or repeated group across the switch,
 * that the unit of the case was busy when ``chain_abort`` came, that
-  ``INTERRUPTED`` and ``SWITCH_DONE`` are set (``INTERRUPTED`` clear for the
-  idle cases), that ``irq`` rises and that ``RATE`` reads the new rate,
+  ``SWITCH_DONE`` is set and ``INTERRUPTED`` is set exactly when a unit was
+  busy, that ``irq`` rises and that ``RATE`` reads the new rate. In the
+  capture case the drop of ``adc_valid`` has already restarted the block, so
+  capture must be idle at the abort and ``INTERRUPTED`` stays clear,
 * that no unit holds a block or a pending load once the new source runs,
   that the weights loaded after the switch are those computed from the new
   mode's bank by the formula of the loop filter, and that neither bank nor
@@ -211,60 +221,145 @@ Running it
    scripts/run_switch_sim                     # the check
    scripts/run_switch_sim --glitch            # must fail
    scripts/run_switch_sim --min-phase-ps 700  # must fail
+   scripts/run_switch_sim --old-order         # must fail
 
-Logs go to ``build/switch/``. The Verilator build is skipped when the
-binary is newer than every source. ``--glitch`` forces the core clock high
-for 150 ps while it is stopped in the first switch of every run, and
-``--min-phase-ps`` raises the phase limit.
+Logs go to ``build/switch/``, or to the folder that ``SWITCH_BUILD`` names.
+The Verilator build is skipped when the binary is newer than every source.
+``--glitch`` forces the core clock high for 150 ps while it is stopped in
+the first switch of every run, and ``--min-phase-ps`` raises the phase
+limit. ``--old-order`` makes every switch in the order the interface
+specification gave before: the converter moves with ``adc_valid`` high and
+``RATE_B`` is written afterwards.
 
 Last results
 ~~~~~~~~~~~~
 
-Run on commit ``620f583``. The result line was::
+Run on the working tree of commit ``4320e4b`` with the switch sequence in
+the testbench. The result line was::
 
    SWITCH SIM PASS: 204 switches and 144 core resets in mode B at 12 clock
    offsets; shortest phase A>B 500.0 ps, B>A 500.0 ps, across resets 500.0 ps,
-   whole run 500.0 ps (limit 500.0 ps); resume at most 26 cycles (limit 64)
+   whole run 500.0 ps (limit 500.0 ps); resume at most 52 cycles (limit 64);
+   0 groups from the other clock taken with adc_valid high
 
-==============  =========  ====  ===========  =========  ===========  ======
-case            direction  runs  INTERRUPTED  stop ns    shortest ps  resume
-==============  =========  ====  ===========  =========  ===========  ======
-capture         A to B     3     3            3.00-3.90  500.0        26
-capture         B to A     3     3            2.00-2.89  500.0        26
-fft             A to B     3     3            3.11-3.99  500.0        26
-fft             B to A     3     3            2.02-2.90  500.0        26
-averager        A to B     3     3            2.71-3.61  500.0        26
-averager        B to A     3     3            2.41-2.64  500.0        26
-search          A to B     3     3            2.75-3.65  500.0        26
-search          B to A     3     3            2.29-2.72  500.0        26
-estimator       A to B     3     3            2.75-3.87  500.0        26
-estimator       B to A     3     3            2.30-2.74  500.0        26
-load            A to B     3     3            3.30-3.73  500.0        26
-load            B to A     3     3            2.09-3.00  500.0        26
-idle            A to B     12    0            2.67-3.89  500.0        26
-idle            B to A     12    0            2.11-2.78  500.0        26
-before-reset    A to B     144   0            2.67-4.00  500.0        26
-==============  =========  ====  ===========  =========  ===========  ======
+==============  =========  ====  ===========  =========  ===========  ====  ===========  ======
+case            direction  runs  INTERRUPTED  stop ns    shortest ps  done  first group  resume
+==============  =========  ====  ===========  =========  ===========  ====  ===========  ======
+capture         A to B     3     0            3.00-3.90  500.0        11    20-36        35-51
+capture         B to A     3     0            2.00-2.89  500.0        11    21-25        36-40
+fft             A to B     3     3            3.10-3.99  500.0        11    36           51
+fft             B to A     3     3            2.69-2.91  500.0        11    21-24        36-39
+averager        A to B     3     3            2.94-3.49  500.0        11    20-36        35-51
+averager        B to A     3     3            2.41-2.65  500.0        11    21-24        36-39
+search          A to B     3     3            3.07-3.86  500.0        11    36           51
+search          B to A     3     3            2.06-2.85  500.0        11    21-24        36-39
+estimator       A to B     3     3            3.41-3.98  500.0        11    36           51
+estimator       B to A     3     3            2.08-2.31  500.0        11    24-25        39-40
+load            A to B     3     3            3.39-3.96  500.0        11    36           51
+load            B to A     3     3            2.11-2.67  500.0        11    24           39
+idle            A to B     12    0            2.67-3.99  500.0        11    20-36        35-51
+idle            B to A     12    0            2.00-2.90  500.0        11    21-25        36-40
+before-reset    A to B     144   0            2.70-4.00  500.0        11    20-37        35-52
+==============  =========  ====  ===========  =========  ===========  ====  ===========  ======
 
 The stop is the time from the last rising edge of the old source to the
 first of the new one at the mux output, and the shortest phase is taken from
-just before the write of ``RATE_B`` to the end of the case's checks. The
-shortest phase is always a whole half period of ``clk_a``, so the switch
-itself never shortened a phase, and the 144 core resets in mode B left no phase below
-500 ps either. Output resumed 26 cycles after the first new edge in every
-case, which is the 11 edges of flush and settling after the new source
-opens, ``LATENCY`` (12), and the three groups that follow the first new
-group in its filter span. In the three stage runs,
-the hold of bank and weights ended at a finished set in 18 of the 36
-switches and at the next switch in the rest, and no change was seen.
+just before the converter drops ``adc_valid`` to the end of the case's
+checks. Done, first group and resume count core edges from the first edge
+of the new source to the edge that sets ``SWITCH_DONE``, to the edge that
+takes the first valid group, and to the edge at which the DDC first samples
+``dout_valid`` high. The shortest phase is always a whole half period of
+``clk_a``, so the switch itself never shortened a phase, and the 144 core
+resets in mode B left no phase below 500 ps either. ``SWITCH_DONE`` came 11
+edges after the new source opened in every switch. Software's polling then
+took 9 to 26 edges to let the converter raise ``adc_valid``, depending on
+where the read in flight stood, and output followed ``LATENCY`` (12) plus
+three edges later, 52 cycles at worst. No group launched on the other clock
+was taken with ``adc_valid`` high, and every one of about 7,500 invalid
+groups a run entered the window as zeros. In the three stage runs, the hold
+of bank and weights ended at a finished set in 18 of the 36 switches and at
+the next switch in the rest, and no change was seen.
 
-Both failure runs exited with code 1. ``--glitch`` reported a 300 ps low
-phase followed by a 150 ps high phase at the mux output in every run, and
+All three failure runs exited with code 1. ``--glitch`` reported a 300 ps
+low phase followed by a 150 ps high phase at the mux output in every run,
 ``--min-phase-ps 700`` reported the 500 ps phases of ``clk_a`` from the
-start of every run.
+start of every run, and ``--old-order`` reported 2,532 groups launched on the
+other clock and taken with ``adc_valid`` high, 10 to 14 in every switch
+between the converter's move and the mux's.
 
-The script took 5 min 6 s, of which the Verilator build took about 4 min
-and the twelve runs, two at a time, about 70 s.
+The script took 39 s from an empty build folder, two threads, of which the
+twelve runs took about 4 s.
+
+On the netlist with cell delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/run_switch_netlist`` makes the same switches on a placed or
+routed netlist in Icarus (``iverilog -g2012 -gspecify -ginterconnect``).
+``scripts/switch_sdf.tcl`` writes the netlist and the SDF of each corner
+from the database, in an OpenROAD session a corner, with the ``func_a``
+constraints read through ``flow/corners.tcl`` and the parasitics of the
+database's own SPEF, an extraction of a routed database, or placement
+estimates. The case analysis of ``func_a`` leaves the delays of the closed
+``clk_b`` side as they are: an SDF written in ``func_b`` from the clock-tree
+database gave the same figures on both sides of the mux. The cell models are the kit's RVT Verilog models, read at run
+time and copied for the LVT and SLVT names with a time precision of 1 fs, and
+the kit's fakeram models. Icarus takes no conditional path beside an
+``ifnone`` on an edge, no min::max pair and no SDF ``TIMESCALE``, so each
+model keeps one path per input and output, and the SDF keeps the
+unconditional ``IOPATH`` and wire delays, in ns, at their late value (which
+carries the constraints' 5% derate).
+
+Icarus had not finished annotating the whole SDF of a placed netlist
+(``3_scan.odb``) after more than two hours, so only the clock mux and its
+control get delays: every cell under ``u_clock_mux``, ``u_reset_sync_a``,
+``u_reset_sync_b`` and ``u_switch_ctrl``, and the buffers and inverters that
+drive them (the clock port buffers and hold buffers among them), 174 cells
+and 343 wires on the clock-tree database. The rest
+of the netlist, the clock trees included, runs without delay, and its
+flip-flops switch 20 ps after the clock so that zero-delay tree buffers
+cannot race them. A first try that also gave delays to the tree buffers on
+the way to the switch control skewed those leaves against the rest and
+corrupted bit 14 of the output in every cycle.
+
+``tests/switch/tsc_switch_netlist_tb.sv`` sees the netlist at its ports and
+at the pins of the mux cells. The loop is off and every skew is zero, the
+converter drives the tone half a period after its edge, and four switches
+(A to B, B to A, twice) follow the sequence of the interface
+specification, at ``clk_b`` offsets of 0, 451 and 901 ps. It checks that
+every valid output is exactly 16 times the group taken ``LATENCY`` edges
+before, that no group from the other clock is taken with ``adc_valid``
+high, that ``gated_a`` and ``gated_b`` are never high together and that
+output resumes within 64 cycles. It measures every high and low phase at
+``u_clock_mux/u_scan_mux_core`` pin ``Y``, and the script reports each
+phase under 500 ps as a miss with its figure and exits with code 1.
+
+.. code-block:: sh
+
+   scripts/run_switch_netlist                            # build/flow/6_final.odb and its SPEF
+   scripts/run_switch_netlist --db build/flow/4_cts.odb  # placement estimates
+
+Logs go to ``build/switch_netlist/``, or to the folder that ``SWITCH_BUILD``
+names, with a folder for each corner.
+
+On the clock-tree database of the development run (``4_cts.odb``, placement
+estimates), the script ended with ``SWITCH NETLIST FAIL`` on the phase limit
+alone. All 24 switches passed their functional checks, with 380 outputs
+checked a run and output back after 34 to 51 cycles.
+
+======  =====================  ======================  ======================  ==================
+corner  shortest high, low ps  in mode A, high / low   in mode B, high / low   source to mux out
+======  =====================  ======================  ======================  ==================
+SS      510.2, 489.8           510.2 / 489.8           677.6 / 655.7           85.9 ps, 83.5 ps
+FF      502.6, 497.4           502.6 / 497.4           669.8 / 663.5           51.9 ps, 50.3 ps
+======  =====================  ======================  ======================  ==================
+
+The phases were the same in the switch windows of both directions as in
+steady running, so the switch itself shortened nothing. The low phase in
+mode A is 10.2 ps short at SS and 2.6 ps short at FF, because the mux path
+falls about 10 ps slower than it rises at SS (the duty-cycle distortion of
+review finding R8), and it misses the 500 ps limit at both corners. The run
+took 7 min 47 s with two threads: about 50 s for the netlist and SDF, a
+minute for the Icarus build, and about 2 minutes a run.
 
 Four-state reset simulation
 ---------------------------

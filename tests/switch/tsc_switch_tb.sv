@@ -40,6 +40,7 @@ module tsc_switch_tb;
   localparam int HISTORY = 64;
   localparam int RESET_PHASES = 12;
   localparam int STAGE_TIMEOUT = 60000;
+  localparam int MOVE_CYCLES = 16;
 
   // skew banks, LSB 2^-20 sample
   localparam logic [15:0] BANK_A [4] = '{16'sd4000, -16'sd3000, 16'sd2000, -16'sd1000};
@@ -48,6 +49,7 @@ module tsc_switch_tb;
   // run options
   realtime min_phase = 0.5;
   bit inject_glitch = 1'b0;
+  bit old_order = 1'b0;
   int errors = 0;
 
   logic clk_a = 1'b0;
@@ -191,6 +193,7 @@ module tsc_switch_tb;
   // converter: a tone, one group a clock on the clock of the current mode
   logic use_b = 1'b0;
   logic traffic = 1'b0;
+  logic launch_b = 1'b0;
   int   sample_group = 0;
   logic [11:0] tone [1024];
 
@@ -199,9 +202,10 @@ module tsc_switch_tb;
       tone[n] = 12'(int'($floor(TONE_AMPLITUDE * $sin(2.0 * 3.14159265358979 * TONE_BIN * n / 1024.0) + 0.5)));
   end
 
-  task automatic converter_step();
+  task automatic converter_step(input logic from_b);
     #(DRIVE_DELAY);
     adc_valid = traffic;
+    launch_b = from_b;
     for (int k = 0; k < 4; k++)
       adc_data[12*k +: 12] = tone[(4 * sample_group + k) % 1024];
     sample_group++;
@@ -209,11 +213,11 @@ module tsc_switch_tb;
 
   always @(posedge clk_a)
     if (!use_b)
-      converter_step();
+      converter_step(1'b0);
 
   always @(posedge clk_b)
     if (use_b)
-      converter_step();
+      converter_step(1'b1);
 
   // clock phases at the mux output
   realtime last_change = 0.0;
@@ -273,6 +277,12 @@ module tsc_switch_tb;
   logic    expect_valid = 1'b0;
   logic [48:0] history [HISTORY];
 
+  int foreign_groups = 0;
+  int switch_foreign = 0;
+  int first_taken_edge = 0;
+  int done_edge = 0;
+  bit await_group = 1'b0;
+
   always @(posedge dut.u_clock_mux.core_clk) begin
     logic        from_b;
     logic [48:0] taken;
@@ -280,9 +290,25 @@ module tsc_switch_tb;
     int          got;
     from_b = dut.u_clock_mux.gated_b;
     edge_index++;
+
+    // A group launched on the other clock may reach the port registers with
+    // any timing, so it must never arrive with adc_valid high.
+    if (adc_valid && !dut.rst && launch_b !== from_b) begin
+      foreign_groups++;
+      switch_foreign++;
+      fail($sformatf("group launched on %s taken with adc_valid high while the core runs on %s",
+                     launch_b ? "clk_b" : "clk_a", from_b ? "clk_b" : "clk_a"));
+    end
+    if (dut.switch_done)
+      done_edge = edge_index;
     if (edge_index > 1 && from_b != source_b) begin
       new_source_edge = edge_index;
       stop_time = $realtime - last_rise;
+      await_group = window > 0;
+    end
+    if (await_group && adc_valid && !dut.rst) begin
+      first_taken_edge = edge_index;
+      await_group = 1'b0;
     end
     source_b = from_b;
     last_rise = $realtime;
@@ -315,6 +341,16 @@ module tsc_switch_tb;
     end
     dout_valid_seen = dout_valid;
   end
+
+  // an invalid group enters the window as zeros, whatever adc_data did
+  int invalid_groups = 0;
+
+  always @(negedge dut.u_clock_mux.core_clk)
+    if (!dut.rst && !dut.u_correction.group_valid) begin
+      invalid_groups++;
+      if (dut.u_correction.group_data !== '0)
+        fail("an invalid group enters the window with nonzero samples");
+    end
 
   // units holding a block or a load when the chain is aborted
   logic [5:0] busy_at_abort;
@@ -437,13 +473,39 @@ module tsc_switch_tb;
   int switches = 0;
   int worst_resume = 0;
 
-  // Software's order: the converter moves, then RATE_B is written. The checks cover
-  // the clock, the output drop and resume, INTERRUPTED, the bank load and the hold.
+  task automatic new_clock_cycles(input logic on_b, input int count);
+    if (on_b)
+      repeat (count) @(posedge clk_b);
+    else
+      repeat (count) @(posedge clk_a);
+  endtask
+
+  // Software polls for SWITCH_DONE as an interrupt handler would, and only then
+  // lets the converter raise adc_valid.
+  task automatic await_switch_done(input string name, output int polls);
+    logic [31:0] data;
+    polls = 0;
+    do begin
+      ahb_read(IRQ_STATUS, data);
+      polls++;
+    end while (!data[2] && polls < 200);
+    if (!data[2])
+      fail($sformatf("%s: SWITCH_DONE never came", name));
+    traffic = 1'b1;
+  endtask
+
+  // The converter drops adc_valid on the core's clock, moves to the new clock
+  // with adc_valid low, software writes RATE_B and waits for SWITCH_DONE, and
+  // adc_valid rises on the new clock. With +old_order the converter moves with
+  // adc_valid high and RATE_B follows, which must fail. The checks cover the
+  // clock, the output drop and resume, INTERRUPTED, the bank load and the hold.
   task automatic switch_rate(input logic to_b, input string name, input int expect_stage);
     logic [31:0] data;
     int          resume;
     int          direction;
     int          waited;
+    int          polls;
+    bit          lost = 1'b0;
     logic [TERMS*64-1:0] expected_weights;
     logic [15:0] new_bank [4];
     bit          glitch_now;
@@ -467,40 +529,59 @@ module tsc_switch_tb;
         end
       join_none
 
-    use_b = to_b;
-    ahb_write(RATE, {31'h0, to_b});
-
-    // new source
-    waited = 0;
-    while (dut.mode !== to_b && waited < 200) begin
-      @(posedge dut.u_clock_mux.core_clk);
-      waited++;
+    switch_foreign = 0;
+    first_taken_edge = 0;
+    if (old_order) begin
+      use_b = to_b;
+      ahb_write(RATE, {31'h0, to_b});
+    end else begin
+      traffic = 1'b0;
+      wait (adc_valid === 1'b0);
+      use_b = to_b;
+      new_clock_cycles(to_b, MOVE_CYCLES);
+      ahb_write(RATE, {31'h0, to_b});
     end
-    if (dut.mode !== to_b) begin
-      fail($sformatf("%s: the switch to %s never took effect", name, to_b ? "B" : "A"));
+
+    fork
+      if (!old_order)
+        await_switch_done(name, polls);
+      begin
+        // new source
+        waited = 0;
+        while (dut.mode !== to_b && waited < 200) begin
+          @(posedge dut.u_clock_mux.core_clk);
+          waited++;
+        end
+        if (dut.mode !== to_b) begin
+          fail($sformatf("%s: the switch to %s never took effect", name, to_b ? "B" : "A"));
+          lost = 1'b1;
+        end else begin
+          if (source_b !== to_b)
+            fail($sformatf("%s: mode changed while the mux still passes the old source", name));
+
+          // bank load and the weights of the new mode
+          for (int k = 0; k < 4; k++)
+            new_bank[k] = dut.u_loop_filter.bank[to_b][k];
+          expected_weights = weights_of(new_bank);
+          waited = 0;
+          while (!dut.weight_load && waited < 40) begin
+            @(posedge dut.u_clock_mux.core_clk);
+            waited++;
+          end
+          if (!dut.weight_load)
+            fail($sformatf("%s: no weight load after the switch", name));
+          @(posedge dut.u_clock_mux.core_clk);
+          if (dut.weight_data !== expected_weights)
+            fail($sformatf("%s: weights after the switch are not those of bank %s", name, to_b ? "B" : "A"));
+          held_weights = dut.weight_data;
+          held_banks = banks_now();
+          hold_mode = to_b;
+          holding = 1'b1;
+        end
+      end
+    join
+    if (lost)
       return;
-    end
-    if (source_b !== to_b)
-      fail($sformatf("%s: mode changed while the mux still passes the old source", name));
-
-    // bank load and the weights of the new mode
-    for (int k = 0; k < 4; k++)
-      new_bank[k] = dut.u_loop_filter.bank[to_b][k];
-    expected_weights = weights_of(new_bank);
-    waited = 0;
-    while (!dut.weight_load && waited < 40) begin
-      @(posedge dut.u_clock_mux.core_clk);
-      waited++;
-    end
-    if (!dut.weight_load)
-      fail($sformatf("%s: no weight load after the switch", name));
-    @(posedge dut.u_clock_mux.core_clk);
-    if (dut.weight_data !== expected_weights)
-      fail($sformatf("%s: weights after the switch are not those of bank %s", name, to_b ? "B" : "A"));
-    held_weights = dut.weight_data;
-    held_banks = banks_now();
-    hold_mode = to_b;
-    holding = 1'b1;
 
     // resume
     waited = 0;
@@ -517,7 +598,7 @@ module tsc_switch_tb;
                      RESUME_LIMIT));
     end
     expect_valid = 1'b1;
-    if (drop_edge < landing_edge || drop_edge > landing_edge + 2)
+    if (drop_edge > landing_edge + 2)
       fail($sformatf("%s: dout_valid fell %0d edges after RATE_B was written", name, drop_edge - landing_edge));
     if (!abort_seen)
       fail($sformatf("%s: no chain abort", name));
@@ -532,14 +613,19 @@ module tsc_switch_tb;
     ahb_read(IRQ_STATUS, data);
     if (!data[2])
       fail($sformatf("%s: SWITCH_DONE not set", name));
-    if (expect_stage >= 0) begin
+    // The drop of adc_valid is a gap, which restarts a block being captured
+    // before the switch aborts the chain, so that block is not interrupted.
+    if (expect_stage == 0 && !old_order) begin
+      if (busy_at_abort[0])
+        fail($sformatf("%s: the block being captured was not restarted by the drop of adc_valid", name));
+    end else if (expect_stage >= 0) begin
       if (!busy_at_abort[expect_stage])
         fail($sformatf("%s: the %s stage was not busy when the switch aborted the chain", name, name));
-      if (!data[3])
-        fail($sformatf("%s: INTERRUPTED not set", name));
-    end else if (data[3]) begin
-      fail($sformatf("%s: INTERRUPTED set with an idle chain", name));
     end
+    if (data[3] !== (busy_at_abort != '0))
+      fail($sformatf("%s: INTERRUPTED reads %0d with units busy %06b at the abort", name, data[3], busy_at_abort));
+    if (expect_stage < 0 && busy_at_abort != '0)
+      fail($sformatf("%s: units busy %06b with an idle chain", name, busy_at_abort));
     if (irq !== 1'b1)
       fail($sformatf("%s: irq low with SWITCH_DONE enabled", name));
     ahb_write(IRQ_STATUS, 32'h1F);
@@ -548,9 +634,10 @@ module tsc_switch_tb;
     switches++;
     if (resume > worst_resume)
       worst_resume = resume;
-    $display("SWITCH case=%s direction=%s busy=%06b interrupted=%0d drop_edges=%0d stop_ps=%0.1f shortest_ps=%0.1f resume_cycles=%0d",
+    $display("SWITCH case=%s direction=%s busy=%06b interrupted=%0d drop_edges=%0d stop_ps=%0.1f shortest_ps=%0.1f resume_cycles=%0d done_cycles=%0d first_group_cycles=%0d foreign=%0d",
              name, to_b ? "A>B" : "B>A", busy_at_abort, data[3], drop_edge - landing_edge,
-             stop_time * 1000.0, switch_shortest * 1000.0, resume);
+             stop_time * 1000.0, switch_shortest * 1000.0, resume, done_edge - new_source_edge,
+             first_taken_edge - new_source_edge, switch_foreign);
   endtask
 
   // core reset at a phase of clk_b while the mux passes clk_b
@@ -624,6 +711,7 @@ module tsc_switch_tb;
     if ($value$plusargs("min_phase_ps=%f", phase_ps))
       min_phase = phase_ps / 1000.0;
     inject_glitch = $test$plusargs("glitch");
+    old_order = $test$plusargs("old_order");
 
     // power-up
     #(RESET_LOW + 10.0);
@@ -678,6 +766,8 @@ module tsc_switch_tb;
     $display("FIGURE shortest_phase_b_to_a_ps %0.1f", window_shortest[2] * 1000.0);
     $display("FIGURE shortest_phase_reset_ps %0.1f", reset_shortest * 1000.0);
     $display("FIGURE worst_resume_cycles %0d", worst_resume);
+    $display("FIGURE foreign_groups %0d", foreign_groups);
+    $display("FIGURE invalid_groups %0d", invalid_groups);
     $display("FIGURE holds_to_set %0d", holds_to_set);
     $display("FIGURE holds_to_abort %0d", holds_to_abort);
     $display("FIGURE holds_to_reset %0d", holds_to_reset);
