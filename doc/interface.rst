@@ -190,8 +190,9 @@ in use.
   loaded and the window is flushed. Groups taken before ``SWITCH_DONE`` is
   set are discarded.
 
-``dout_valid`` rises ``LATENCY`` + 3 edges after the first valid group is
-taken, once that group and the three after it fill its filter span. Output
+The DDC first samples ``dout_valid`` high ``LATENCY`` + 3 cycles after the
+converter drives the first valid group, counted as the latency is counted,
+once that group and the three after it fill its filter span. Output
 is therefore back within 64 cycles of the first edge of the new clock, as
 the specification requires, when the converter's first valid group is taken
 no later than 38 edges after the edge that sets ``SWITCH_DONE``

@@ -26,13 +26,13 @@ output from ``tests/cases/``, and has twelve runs, all of them in
 run                            checks
 =============================  ==================================================================
 ``test=workload``              mode A at 1.0 GHz, every group valid, bank A weights, bit-exact output; prints the throughput and latency figures
-``test=func_b``                mode B at 750 MHz after the software switch sequence, bit-exact output
+``test=func_b``                mode B at 750 MHz after a rate switch made in the order of the interface specification, bit-exact output
 ``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps; then a set of two raw blocks with FFT exponents 7 and 8, whose 512 ``AVG_POW`` words must equal the model's
 ``test=registers``             the register map, ERROR cases, back-to-back transfers, ``irq`` and the collisions of the interface specification
 ``test=core_reset``            core reset in mid-traffic and in mode B, the first access and first sample after it, the twiddle table kept
 ``test=ahb_reset``             ``hresetn`` alone in mode B with writes and a read in flight, and a read in the first cycle after it
 ``test=calibration``           alternating skews with a tone between bins, the guard band, a two-tone list, the reference choice with images present, a set of 20 blocks
-``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load
+``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load; ``INTERRUPTED`` must be set, except in the capture run, where the drop of ``adc_valid`` has restarted the block before ``RATE_B`` is written and nothing else is busy
 =============================  ==================================================================
 
 The set of two blocks in ``test=gaps`` uses the case ``exponent`` that
@@ -41,59 +41,125 @@ group, so that raw capture takes each run as a whole block. The second tone
 is 6 dB louder and needs one more halved FFT pass, so the second block raises
 the set's scale and the words of the first are halved twice on the way.
 
-Every rate switch made while output flows is also timed at the ports, from
-the mux description and the switch table of the clocking specification.
-``dout_valid`` is launched low at W+2, so the next edge of the old clock is
-W+3, its last one. The new source opens on the second new-clock edge after
-W+3 and gives N0 on the third, groups are taken again from N11, and the
-first group with a whole filter span is taken three edges later. Its result
-is launched ``LATENCY`` - 1 edges after that, so ``dout_valid`` must rise at
-exactly the 28th new-clock edge after W+3. The bench keeps the times of the
-rising edges of both clocks and counts them. A new-clock edge at the same
-instant as W+3 may be taken either way by the mux synchroniser, so 27 is then
-accepted as well, but no switch in the runs met that case. Eleven switches
-are timed in this way (nine to mode B in ``test=func_b``,
-``test=registers``, ``test=core_reset`` and the three ``switch_ab`` runs,
-and two to mode A in the ``switch_ba`` runs), and all of them gave 28.
+Rate switches
+~~~~~~~~~~~~~
+
+Every rate switch in the runs follows the sequence of the interface
+specification, section Rate switch, in both directions. The converter model
+drops ``adc_valid`` on the old clock, and the DDC model goes on checking the
+output while the gap drains from it. Software then enables ``SWITCH_DONE``
+alone on ``irq`` and clears it, the converter moves to the new clock, and
+``RATE_B`` is written, after the move or before it. Software waits for
+``SWITCH_DONE`` through ``irq``, by reading ``IRQ_STATUS`` or by reading
+``RATE``, and only then does the converter raise ``adc_valid`` on the new
+clock. The runs use all three ways of waiting and both orders of move and
+write. The ``RATE`` write lands about 80 cycles after the drop, so the
+estimator run starts its switch 500 cycles after it clears ``SET_DONE``,
+which puts the write inside the estimate.
+
+Since ``adc_valid`` is low from the first step, ``dout_valid`` is already low
+when ``RATE_B`` is written, and the switch itself is timed through ``irq``.
+The testbench keeps the times of the rising edges of ``clk_a``, ``clk_b`` and
+``hclk``. It leaves the bus idle for four AHB clocks before the ``RATE``
+write, so that the crossing is idle. The write's request then rises at the
+AHB edge after its address phase, passes the core's two-flop synchroniser,
+and the write lands in the register file at the fourth old-clock edge after
+that AHB edge (W). By the mux description and the switch table of the
+clocking specification, W+3 is the last edge of the old source, N0 is the
+third new-clock edge after W+3, and ``SWITCH_DONE`` is set at N11. The
+register file registers ``irq`` at the next edge and the AHB side passes it
+through two flip-flops, so the AHB edge at which ``irq`` rises places
+``SWITCH_DONE`` within one AHB period, which holds one or two ``clk_b``
+edges or two or three ``clk_a`` edges. N11 must lie in that range. An edge at
+the same instant as the edge that samples it may count either way and widens
+the range by one.
+
+Once the converter raises ``adc_valid``, ``dout_valid`` must rise exactly
+``LATENCY`` + 3 cycles after the first valid group, counted as ``LATENCY``
+is, from the cycle that drives the group to the cycle that samples its
+result. The testbench also checks its own share of the 64-cycle bound: its
+first valid group must be taken within 38 edges of N11, and ``dout_valid``
+must be launched high by N64.
+
+The twelve runs time 16 switches. Thirteen go to mode B (one each in
+``test=func_b``, ``test=registers``, ``test=ahb_reset``, the three
+``switch_ab`` runs and the two ``switch_ba`` runs, and five in
+``test=core_reset``) and three go to mode A (one in ``test=core_reset`` and
+one in each ``switch_ba`` run). In all 16 the range from ``irq`` held N11,
+and no edge met another at the same instant. The first valid group was taken
+at N17 to N45, 6 to 34 edges after N11, and ``dout_valid`` was launched high
+at N31 to N59, ``LATENCY`` + 3 cycles after the first group in every switch.
+Two switches follow the same sequence but are not timed: the second switch
+that a ``RATE_B`` written during a switch starts in ``test=registers``, and
+the switch cut short by a core reset in ``test=core_reset``.
+
+The timing rests on the path of the crossing, which the specification gives
+only as a two-flop synchroniser, so a change to the crossing will fail every
+timed switch. We checked the derivation in scratch builds that are not among
+the twelve runs. With the core clock probed, the predicted N0 was exact in
+ten switches of ``test=func_b``, ``test=registers``, ``test=core_reset`` and
+``test=switch_ba +at=fft``, and the switch control's ``switch_done`` was high
+after N10 in each. At the abort (W+1) no unit was busy in the capture run,
+and the estimator, the averager and the loop with its pending load were busy
+in the runs named after them.
+With random start offsets of ``clk_b`` and ``hclk``, 360 runs (30 of each of
+the twelve) timed 480 switches and all passed, one of them with two edges at
+the same instant. Each new check was also seen to
+fail once: the range under the two mutants below, the 38- and 64-edge bounds
+with a converter that waits 40 more cycles before it raises ``adc_valid``,
+the ``LATENCY`` + 3 check with ``LATENCY`` taken one too high, the capture
+run's ``INTERRUPTED`` check with ``RATE_B`` written one cycle after the drop,
+and the check that ``irq`` is low before the write with ``SWITCH_DONE`` left
+set from the switch before.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from
 ``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 3``,
-run on the working tree of commit ``605ad8c`` with the testbench changes
+run on the working tree of commit ``8e7d01f`` with the testbench changes
 above. It ended with PASS for every check it ran. The earlier figures come
-from the same command on commit ``b108315`` before these changes.
+from the same command on the working tree of commit ``605ad8c`` with the
+testbench of commit ``4320e4b``, which timed switches on ``dout_valid`` with
+the converter moved before ``RATE_B`` was written.
 
-========================  =============  ========================
-figure                    earlier bench  now
-========================  =============  ========================
-mutants, full draw        27 of 30       29 of 30
-mutants, control logic    17 of 20       18 of 20
-lines                     96.4%          97.1% (1,632 of 1,681)
-branches                  93.7%          95.0% (677 of 713)
-simulation, twelve runs   4.1 s          4.6 s (limit 40 s)
-========================  =============  ========================
+========================  ======================  ========================
+figure                    earlier bench           now
+========================  ======================  ========================
+mutants, full draw        29 of 30                29 of 30
+mutants, control logic    18 of 20                18 of 20
+lines                     97.1% (1,632 of 1,681)  97.1% (1,632 of 1,681)
+branches                  95.0% (677 of 713)      95.0% (677 of 713)
+simulation, twelve runs   4.6 s                   4.8 s (limit 40 s)
+========================  ======================  ========================
 
-Three survivors of the earlier bench are now caught:
+The draw and every verdict are the same as in the earlier run. Three
+mutants are caught only by checks written for them:
 
 =========================  ===================================================  ==========================================
 mutant                     effect                                               caught by
 =========================  ===================================================  ==========================================
-``request_b`` interlock    ``~open_a`` stuck at 1: ``clk_b`` opens without      switch timing, edge 25 or 27 instead of
-                           waiting for ``clk_a`` to close                       28, in every switch to mode B
-clear of ``settle_count``  the decode of ``WAIT_SOURCE`` lost in the logic of   switch timing, edge 23 instead of 28, in
-                           ``settle_count``: the count runs while the mux       every switch
+``request_b`` interlock    ``~open_a`` stuck at 1: ``clk_b`` opens without      switch timing, ``SWITCH_DONE`` placed 7 to
+                           waiting for ``clk_a`` to close                       10 edges after N0, in 11 of the 13
+                                                                                switches to mode B
+clear of ``settle_count``  the decode of ``WAIT_SOURCE`` lost in the logic of   switch timing, ``SWITCH_DONE`` placed 4 to
+                           ``settle_count``: the count runs while the mux       7 edges after N0, in all 16 switches
                            waits, and the settling ends five edges early
 FFT exponent bit 0         stuck at 1 while the loop runs: an even exponent     ``test=gaps``: no ``SET_DONE`` within
                            reads one higher, so the second block looks two      30,000 cycles, and 43 ``AVG_POW`` words
                            above the first and starts a new set                 differ from the model
 =========================  ===================================================  ==========================================
 
-The first two had been taken for changes that no port could show. Both move
-the return of the output by a few cycles, which the bound of 64 cycles
-alone did not catch. The third needs blocks of different exponents in one
-set, and every block of the tone cases has exponent 7 or 9.
+The sign-off run names the first run that fails, ``test=ahb_reset`` for both
+switch mutants (mutants 11 and 12 in its ``mutants.csv``). The counts in the
+table come from all twelve runs with each mutant on, in a scratch build of
+the same mutated design. The first two had been taken for changes that no
+port could show. Both move ``SWITCH_DONE`` by a few edges, and nothing else
+at the ports moves with it, because output resumes only when software and
+the converter let it. The interlock mutant moves N0 only in switches to mode
+B, and in two of them by too little to cross an AHB edge. The third needs
+blocks of different exponents in one set, and every block of the tone cases
+has exponent 7 or 9.
 
 The three that survive change nothing at the ports under the stated clocks
 and resets:
@@ -119,13 +185,13 @@ and resets:
   cycle before, which the mutant has copied. The tag is read only by the
   loop filter, with ``estimate_valid`` in the cycle after ``FINISH``, so both
   give the same tag whenever it is read. We also tried the case directly, in
-  scratch builds that are not among the twelve runs: in the estimator-stage
-  switch in both directions, the ``RATE_B`` write was moved one cycle at a
-  time over 37 cycles, so that the abort came before and after the
-  ``FINISH`` cycle, and from B to A also in it. All 148 runs gave the same
-  result with and without the mutant. Those in which the abort came after
-  the estimate failed the run's own check that no estimate crosses the
-  switch, alike in both.
+  scratch builds of the earlier testbench that are not among the twelve
+  runs: in the estimator-stage switch in both directions, the ``RATE_B``
+  write was moved one cycle at a time over 37 cycles, so that the abort came
+  before and after the ``FINISH`` cycle, and from B to A also in it. All 148
+  runs gave the same result with and without the mutant. Those in which the
+  abort came after the estimate failed the run's own check that no estimate
+  crosses the switch, alike in both.
 
 One earlier survivor, ``next_ref_found`` inverted in the estimator, was
 reachable: it turns an automatic reference into ``REF_LOST`` when the next set

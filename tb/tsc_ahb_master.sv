@@ -27,6 +27,9 @@ module tsc_ahb_master (
   int last_waits = 0;
   logic aborted = 1'b0;
 
+  // the hclk edge that took the address phase of the last sequence's first transfer
+  realtime address_time = -1.0;
+
   // pipelined sequence
   logic        seq_write [0:7];
   logic [13:0] seq_addr [0:7];
@@ -83,6 +86,7 @@ module tsc_ahb_master (
     end
     drive_address(0);
     @(posedge hclk);
+    address_time = $realtime;
     for (int i = 0; i < count; i++) begin
       #(DRIVE_DELAY);
       if (hresetn !== 1'b1) begin

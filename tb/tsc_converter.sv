@@ -23,6 +23,11 @@ module tsc_converter (
   int run = 0;
   logic playing = 1'b0;
 
+  // cycle and edge time of the first group played after a start
+  logic fresh = 1'b0;
+  int first_edge = -1;
+  realtime first_time = -1.0;
+
   initial begin
     adc_valid = 1'b0;
     adc_data = '0;
@@ -52,6 +57,7 @@ module tsc_converter (
     position = first;
     run++;
     playing = 1'b1;
+    fresh = 1'b1;
   endtask
 
   task automatic stop();
@@ -59,10 +65,17 @@ module tsc_converter (
   endtask
 
   task automatic step();
+    realtime edge_time;
+    edge_time = $realtime;
     edge_count++;
     -> stepped;
     #(DRIVE_DELAY);
     if (playing && groups > 0) begin
+      if (fresh) begin
+        first_edge = edge_count;
+        first_time = edge_time;
+        fresh = 1'b0;
+      end
       adc_valid = stream[position][48];
       // an invalid group carries noise, which must never reach the output
       adc_data = stream[position][48] ? stream[position][47:0] : {$urandom(), 16'($urandom())};

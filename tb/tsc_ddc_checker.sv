@@ -53,6 +53,7 @@ module tsc_ddc_checker (
   int last_edge = 0;
   int fall_edge = 0;
   int rise_edge = 0;
+  realtime rise_time = -1.0;
   logic last_valid = 1'b0;
   bit window_on = 1'b0;
   int window_cycles = 0;
@@ -204,9 +205,10 @@ module tsc_ddc_checker (
       return;
     end
     if (dout_valid !== last_valid) begin
-      if (dout_valid)
+      if (dout_valid) begin
         rise_edge = last_edge;
-      else
+        rise_time = $realtime;
+      end else
         fall_edge = last_edge;
       last_valid = dout_valid;
     end

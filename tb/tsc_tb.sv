@@ -379,142 +379,251 @@ module tsc_tb;
     end
   endtask
 
-  // rising edges of both clocks, index 1 for clk_b
-  realtime edge_times [2][64];
-  int      clock_edges [2] = '{0, 0};
+  // rising edges of the converter clocks and of hclk
+  localparam int CLOCK_A = 0;
+  localparam int CLOCK_B = 1;
+  localparam int CLOCK_H = 2;
+  localparam int KEPT_EDGES = 256;
+  localparam realtime SAME_INSTANT = 0.0005;
 
-  always @(posedge clk_a) begin
-    edge_times[0][clock_edges[0] % 64] = $realtime;
-    clock_edges[0]++;
-  end
+  realtime edge_times [3][KEPT_EDGES];
+  int      clock_edges [3] = '{0, 0, 0};
 
-  always @(posedge clk_b) begin
-    edge_times[1][clock_edges[1] % 64] = $realtime;
-    clock_edges[1]++;
-  end
+  function automatic void note_edge(input int clock);
+    edge_times[clock][clock_edges[clock] % KEPT_EDGES] = $realtime;
+    clock_edges[clock]++;
+  endfunction
 
-  task automatic clock_edge(input logic b);
-    if (b)
-      @(posedge clk_b);
-    else
-      @(posedge clk_a);
-  endtask
+  always @(posedge clk_a)
+    note_edge(CLOCK_A);
 
-  // Switch timing at the ports, from the switch table of the clocking specification.
-  // dout_valid is launched low at W+2, and W+3 is the last edge of the old source. The new
-  // source opens on the second new-clock edge after W+3, so N0 is the third. Groups are
-  // taken again from N11, the first with a whole span is taken at N11 + span_after, and
-  // dout_valid is launched high LATENCY - 1 edges later, which is new-clock edge
-  // 3 + 10 + span_after + LATENCY after W+3. A new-clock edge at the very instant of W+3
-  // may count either way.
-  event switch_written;
-  logic switch_to_b;
-  int   switch_expected;
+  always @(posedge clk_b)
+    note_edge(CLOCK_B);
 
-  initial
-    forever begin : switch_timing
-      logic    fell;
-      logic    rose;
-      logic    coincident;
-      realtime last_old;
-      realtime rise_time;
-      int      count;
-      @(switch_written);
-      fell = 1'b0;
-      for (int i = 0; i < 200 && !fell; i++) begin
-        clock_edge(!switch_to_b);
-        #0.05;
-        fell = dout_valid === 1'b0;
-      end
-      if (!fell) begin
-        fail("dout_valid did not fall after the RATE write");
-        continue;
-      end
-      clock_edge(!switch_to_b);
-      last_old = $realtime;
-      rose = 1'b0;
-      for (int i = 0; i < 200 && !rose; i++) begin
-        clock_edge(switch_to_b);
-        rise_time = $realtime;
-        #0.05;
-        rose = dout_valid === 1'b1;
-      end
-      if (!rose) begin
-        fail("dout_valid did not rise within 200 edges of the new clock");
-        continue;
-      end
-      count = 0;
-      coincident = 1'b0;
-      for (int i = 0; i < 64; i++) begin
-        if (edge_times[switch_to_b][i] > last_old && edge_times[switch_to_b][i] <= rise_time)
+  always @(posedge hclk)
+    note_edge(CLOCK_H);
+
+  // the n-th kept edge after a time for n > 0, before it for n < 0; -1 when not kept
+  function automatic realtime edge_near(input int clock, input realtime at, input int n);
+    int oldest;
+    int count;
+    realtime t;
+    oldest = clock_edges[clock] > KEPT_EDGES ? clock_edges[clock] - KEPT_EDGES : 0;
+    count = 0;
+    if (n > 0) begin
+      if (oldest > 0 && edge_times[clock][oldest % KEPT_EDGES] > at)
+        return -1.0;
+      for (int i = oldest; i < clock_edges[clock]; i++) begin
+        t = edge_times[clock][i % KEPT_EDGES];
+        if (t > at + SAME_INSTANT) begin
           count++;
-        if (edge_times[switch_to_b][i] == last_old)
-          coincident = 1'b1;
+          if (count == n)
+            return t;
+        end
       end
-      $display("switch to mode %s: dout_valid launched high at new-clock edge %0d after the last old edge",
-               switch_to_b ? "B" : "A", count);
-      if (coincident)
-        $display("  a new-clock edge came at the instant of the last old edge");
-      if (count != switch_expected && !(coincident && count == switch_expected - 1))
-        fail($sformatf("dout_valid launched high at new-clock edge %0d after the last old edge, not %0d",
-                       count, switch_expected));
+    end else begin
+      for (int i = clock_edges[clock] - 1; i >= oldest; i--) begin
+        t = edge_times[clock][i % KEPT_EDGES];
+        if (t < at - SAME_INSTANT) begin
+          count++;
+          if (count == -n)
+            return t;
+        end
+      end
     end
+    return -1.0;
+  endfunction
 
-  // A write of RATE_B. Its response comes only after the core has taken it, so a stream
-  // that was valid must fall between the start of the write and two cycles after its end.
-  // A stream that was valid and stays valid on the new clock also gets its timing checked.
-  task automatic write_rate(input logic to_b);
-    int start;
-    int done;
-    logic was_valid;
-    start = edge_count;
-    was_valid = dout_valid;
-    if (was_valid && u_ddc.latency > 0) begin
-      switch_to_b = to_b;
-      switch_expected = 3 + 10 + u_ddc.span_after + u_ddc.latency;
-      -> switch_written;
+  // kept edges after one time, up to and including another
+  function automatic int edges_between(input int clock, input realtime after, input realtime upto);
+    int oldest;
+    int count;
+    realtime t;
+    oldest = clock_edges[clock] > KEPT_EDGES ? clock_edges[clock] - KEPT_EDGES : 0;
+    count = 0;
+    for (int i = oldest; i < clock_edges[clock]; i++) begin
+      t = edge_times[clock][i % KEPT_EDGES];
+      if (t > after + SAME_INSTANT && t < upto + SAME_INSTANT)
+        count++;
     end
-    u_ahb.write(RATE, {31'h0, to_b});
-    done = edge_count;
-    core_cycles(3);
-    if (was_valid && (dout_valid !== 1'b0 || u_ddc.fall_edge < start || u_ddc.fall_edge > done + 2))
-      fail($sformatf("dout_valid did not fall at the RATE write (edges %0d to %0d, fall at %0d)",
-                     start, done, u_ddc.fall_edge));
-  endtask
+    return count;
+  endfunction
 
-  // The old source gives two more edges after the fall, and the core clock then stops for
-  // at most three new periods, so the first new edge comes within six new-clock cycles of
-  // the fall, and output must resume within 64 cycles of that edge.
-  task automatic check_resume(input int fall_to_rise, input string what);
-    $display("%s: dout_valid low for %0d cycles", what, fall_to_rise);
-    if (fall_to_rise < 0 || fall_to_rise > 64 + 6)
-      fail($sformatf("output did not resume in time after %s (%0d cycles)", what, fall_to_rise));
-  endtask
+  function automatic bit edge_at(input int clock, input realtime at);
+    for (int i = 0; i < KEPT_EDGES && i < clock_edges[clock]; i++)
+      if (edge_times[clock][i] > at - SAME_INSTANT && edge_times[clock][i] < at + SAME_INSTANT)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
-  // rate switch as software does it: converter and DDC move first, then RATE_B
-  task automatic switch_rate(input logic to_b, input int first, output int fall_to_rise);
-    int waited;
-    int fall;
+  // how software waits for SWITCH_DONE
+  localparam int BY_IRQ = 0;
+  localparam int BY_STATUS = 1;
+  localparam int BY_RATE = 2;
+
+  localparam int SWITCH_DONE_EDGE = 11;
+  localparam int FIRST_GROUP_LIMIT = 38;
+  localparam int RESUME_LIMIT = 64;
+
+  // LATENCY as every case header states it
+  int model_latency = -1;
+
+  logic [31:0] switch_enable;
+  realtime     switch_address;
+  int          switch_seen_edge;
+  realtime     irq_rise_time = -1.0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
+  // Steps 1 to 3 of a rate switch: the converter drops adc_valid on the old clock and
+  // moves to the new one with it low, and software writes RATE_B, after the move or
+  // before it. SWITCH_DONE alone is enabled on irq meanwhile, because irq times it.
+  task automatic switch_start(input logic to_b, input bit write_first);
     int limit;
-    logic [31:0] data;
-    u_ddc.strict = 1'b0;
-    u_ddc.kind = NONE;
+    u_converter.stop();
+    u_ahb.read(IRQ_ENABLE, switch_enable);
+    u_ahb.write(IRQ_ENABLE, SWITCH_DONE);
     u_ahb.write(IRQ_STATUS, SWITCH_DONE);
-    use_b = to_b;
-    u_converter.start(first);
-    write_rate(to_b);
-    wait_status(SWITCH_DONE, 2000, "SWITCH_DONE", waited);
-    u_ahb.check(RATE, 32'h7, {29'h0, 1'b0, to_b, to_b}, "RATE after the switch");
-    u_ahb.check(STATUS, 32'h3, {30'h0, 1'b0, to_b}, "STATUS after the switch");
-    fall_to_rise = -1;
-    fall = u_ddc.fall_edge;
-    limit = 400;
-    while (dout_valid !== 1'b1 && limit > 0) begin
+
+    // the gap drains from the output under the caller's checks
+    limit = 64;
+    while (dout_valid !== 1'b0 && limit > 0) begin
       core_cycles(1);
       limit--;
     end
-    if (dout_valid === 1'b1)
-      fall_to_rise = u_ddc.rise_edge - fall;
+    if (dout_valid !== 1'b0)
+      fail("dout_valid still high 64 cycles after adc_valid fell");
+    u_ddc.strict = 1'b0;
+    u_ddc.kind = u_ddc.latency >= 0 ? VALIDITY : NONE;
+    if (!write_first)
+      use_b = to_b;
+
+    // The crossing must be idle for the write to take its fixed path, which the timing
+    // below assumes. It is idle within four AHB clocks of the previous response.
+    host_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq high before the RATE write, with SWITCH_DONE clear and alone enabled");
+    irq_rise_time = -1.0;
+    u_ahb.write(RATE, {31'h0, to_b});
+    switch_address = u_ahb.address_time;
+    use_b = to_b;
+  endtask
+
+  // Steps 5 and 6: software waits for SWITCH_DONE, then the converter raises adc_valid on
+  // the new clock. The switch is then timed from the clock edges.
+  task automatic switch_finish(input logic to_b, input int first, input int wait_by);
+    logic [31:0] data;
+    int start;
+    start = edge_count;
+    case (wait_by)
+      BY_IRQ:
+        while (irq !== 1'b1 && edge_count - start <= 2000)
+          @(posedge hclk);
+      BY_STATUS:
+        do
+          u_ahb.read(IRQ_STATUS, data);
+        while (data[2] !== 1'b1 && edge_count - start <= 2000);
+      default:
+        do
+          u_ahb.read(RATE, data);
+        while (data[2:1] !== {1'b0, to_b} && edge_count - start <= 2000);
+    endcase
+    if (edge_count - start > 2000) begin
+      fail("SWITCH_DONE not seen within 2000 cycles");
+      return;
+    end
+    switch_seen_edge = edge_count;
+    u_converter.start(first);
+
+    u_ahb.write(IRQ_ENABLE, switch_enable);
+    u_ahb.check(RATE, 32'h7, {29'h0, 1'b0, to_b, to_b}, "RATE after the switch");
+    u_ahb.check(STATUS, 32'h3, {30'h0, 1'b0, to_b}, "STATUS after the switch");
+    while (dout_valid !== 1'b1 && edge_count - start <= 400)
+      core_cycles(1);
+    if (dout_valid !== 1'b1) begin
+      fail("no output within 400 cycles of the RATE write");
+      return;
+    end
+    core_cycles(2);
+    check_switch_timing(to_b);
+  endtask
+
+  task automatic switch_rate(input logic to_b, input int first, input int wait_by, input bit write_first);
+    switch_start(to_b, write_first);
+    switch_finish(to_b, first, wait_by);
+  endtask
+
+  // Switch timing at the ports. An idle crossing raises the RATE write's request at the AHB
+  // edge after its address phase, and the write lands at the fourth old-clock edge after
+  // that (W). By the switch table of the clocking specification, W+3 is the last edge of the
+  // old source, N0 the third new-clock edge after it, and SWITCH_DONE is set at N11. The
+  // core registers irq one edge later, and the AHB side passes it through two flip-flops.
+  // Working back from the rise of irq therefore places SWITCH_DONE within one AHB period,
+  // and N11 must lie in that range. An edge at the same instant as the edge that samples
+  // it may count either way, which widens the range by one.
+  task automatic check_switch_timing(input logic to_b);
+    int old_clock;
+    int new_clock;
+    realtime request;
+    realtime landed;
+    realtime last_old;
+    realtime first_new;
+    realtime sampled_low;
+    realtime sampled_high;
+    realtime taken;
+    int earliest;
+    int latest;
+    int ties;
+    int taken_edge;
+    int resume_edge;
+    int cycles;
+    old_clock = to_b ? CLOCK_A : CLOCK_B;
+    new_clock = to_b ? CLOCK_B : CLOCK_A;
+    request = edge_near(CLOCK_H, switch_address, 1);
+    landed = request < 0 ? -1.0 : edge_near(old_clock, request, 4);
+    last_old = landed < 0 ? -1.0 : edge_near(old_clock, landed, 3);
+    first_new = last_old < 0 ? -1.0 : edge_near(new_clock, last_old, 3);
+    sampled_high = irq_rise_time < 0 ? -1.0 : edge_near(CLOCK_H, irq_rise_time, -1);
+    sampled_low = irq_rise_time < 0 ? -1.0 : edge_near(CLOCK_H, irq_rise_time, -2);
+    if (irq_rise_time < 0) begin
+      fail("irq did not rise for SWITCH_DONE");
+      return;
+    end
+    if (switch_address < 0 || first_new < 0 || sampled_low < 0) begin
+      fail("the edges of the switch are no longer kept");
+      return;
+    end
+
+    ties = 0;
+    if (edge_at(old_clock, request))
+      ties++;
+    if (edge_at(new_clock, last_old))
+      ties++;
+    if (edge_at(new_clock, sampled_high))
+      ties++;
+    earliest = edges_between(new_clock, first_new, sampled_low - 2 * SAME_INSTANT);
+    latest = edges_between(new_clock, first_new, sampled_high - 2 * SAME_INSTANT) - 1 + ties;
+
+    // the first valid group, and the output it brings back
+    taken = edge_near(new_clock, u_converter.first_time, 1);
+    taken_edge = edges_between(new_clock, first_new, taken);
+    resume_edge = edges_between(new_clock, first_new, u_ddc.rise_time);
+    cycles = u_ddc.rise_edge - u_converter.first_edge - model_latency;
+    $display("switch to mode %s: SWITCH_DONE set %0d to %0d edges after the first new-clock edge, first valid group taken at edge %0d, dout_valid launched high at edge %0d, LATENCY + %0d cycles after it",
+             to_b ? "B" : "A", earliest, latest, taken_edge, resume_edge, cycles);
+    if (ties > 0)
+      $display("  %0d edges came at the instant of the edge that samples them", ties);
+    if (SWITCH_DONE_EDGE < earliest || SWITCH_DONE_EDGE > latest)
+      fail($sformatf("SWITCH_DONE set %0d to %0d edges after the first new-clock edge, not %0d",
+                     earliest, latest, SWITCH_DONE_EDGE));
+    if (cycles != 3)
+      fail($sformatf("dout_valid rose LATENCY + %0d cycles after the first valid group, not LATENCY + 3", cycles));
+    if (taken_edge - SWITCH_DONE_EDGE > FIRST_GROUP_LIMIT)
+      fail($sformatf("the converter's first valid group came %0d edges after SWITCH_DONE, over %0d",
+                     taken_edge - SWITCH_DONE_EDGE, FIRST_GROUP_LIMIT));
+    if (resume_edge > RESUME_LIMIT)
+      fail($sformatf("output resumed at new-clock edge %0d, over %0d", resume_edge, RESUME_LIMIT));
   endtask
 
   task automatic finish_run();
@@ -580,7 +689,6 @@ module tsc_tb;
   // Mode B after the software switch sequence, compared with the model's bank B output.
   task automatic test_func_b();
     header_t header;
-    int fall_to_rise;
     real samples;
     logic [15:0] zero [16];
     read_header("func_b", header);
@@ -598,8 +706,7 @@ module tsc_tb;
     settle(200, "in mode A");
     core_cycles(300);
 
-    switch_rate(1'b1, 0, fall_to_rise);
-    check_resume(fall_to_rise, "the switch to mode B");
+    switch_rate(1'b1, 0, BY_IRQ, 1'b0);
     expect_case("func_b", header);
     u_ddc.restart_latency_search();
     settle(200, "in mode B");
@@ -775,7 +882,6 @@ module tsc_tb;
     logic [13:0] unmapped [12];
     logic [15:0] zero [16];
     int waited;
-    int fall_to_rise;
     for (int i = 0; i < 16; i++)
       zero[i] = 16'h0;
     read_header("workload", header);
@@ -937,7 +1043,7 @@ module tsc_tb;
     // not the loop's and clears STATUS bit 3
     u_ahb.write(IRQ_STATUS, 32'h1F);
     u_ahb.check(IRQ_STATUS, 32'h1F, 32'h0, "IRQ_STATUS after W1C of every bit");
-    switch_rate(1'b1, 0, fall_to_rise);
+    switch_rate(1'b1, 0, BY_STATUS, 1'b1);
     u_ahb.check(IRQ_STATUS, 32'h1F, SWITCH_DONE, "IRQ_STATUS after a switch with an idle chain");
     u_ahb.check(STATUS, 32'h8, 32'h0, "STATUS bit 3 after a switch");
     wait_irq_level(1'b0, "with IRQ_ENABLE clear");
@@ -953,8 +1059,12 @@ module tsc_tb;
     u_ahb.write(IRQ_ENABLE, 32'h1B);
     wait_irq_level(1'b0, "with SWITCH_DONE clear and the rest enabled");
 
-    // a RATE_B written during a switch starts a second one
+    // A RATE_B written during a switch starts a second one. The converter drops adc_valid,
+    // moves to clk_a for the first switch and back to clk_b for the second.
     u_ahb.write(IRQ_ENABLE, 32'h0);
+    u_converter.stop();
+    core_cycles(32);
+    use_b = 1'b0;
     for (int i = 0; i < 2; i++) begin
       u_ahb.seq_write[i] = 1'b1;
       u_ahb.seq_addr[i] = RATE;
@@ -962,6 +1072,7 @@ module tsc_tb;
       u_ahb.seq_wdata[i] = i;
     end
     u_ahb.issue(2);
+    use_b = 1'b1;
     wait_status(SWITCH_DONE, 4000, "SWITCH_DONE after two RATE writes", waited);
     waited = 0;
     do begin
@@ -972,6 +1083,7 @@ module tsc_tb;
       fail($sformatf("RATE reads 0x%0h after a write of RATE_B during a switch", data[2:0]));
 
     // and the stream resumes in mode B
+    u_converter.start(0);
     u_ddc.kind = IDENTITY;
     settle(400, "after the second switch");
     core_cycles(200);
@@ -985,7 +1097,6 @@ module tsc_tb;
     logic [31:0] pattern [8];
     logic [31:0] data;
     logic error;
-    int fall_to_rise;
     int release_edge;
     int first_taken;
     realtime phases [4] = '{0.05, 0.37, 0.71, 1.12};
@@ -1007,8 +1118,8 @@ module tsc_tb;
     // SWITCH_DONE raises irq
     u_converter.fill_random(1024);
     u_converter.start(0);
-    switch_rate(1'b1, 0, fall_to_rise);
-    switch_rate(1'b0, 0, fall_to_rise);
+    switch_rate(1'b1, 0, BY_RATE, 1'b0);
+    switch_rate(1'b0, 0, BY_IRQ, 1'b1);
     wait_irq_level(1'b1, "after SWITCH_DONE");
 
     // traffic against the model
@@ -1088,7 +1199,7 @@ module tsc_tb;
     // resets in mode B bring the core back to clk_a
     u_converter.fill_random(1024);
     foreach (phases[i]) begin
-      switch_rate(1'b1, 0, fall_to_rise);
+      switch_rate(1'b1, 0, i % 3, i % 2);
       u_ddc.kind = IDENTITY;
       settle(300, "in mode B");
       core_cycles(100);
@@ -1117,13 +1228,18 @@ module tsc_tb;
     // a core reset in the middle of a switch leaves the core in mode A
     u_ddc.kind = NONE;
     u_ddc.strict = 1'b0;
+    u_converter.stop();
+    core_cycles(32);
     use_b = 1'b1;
-    u_converter.start(0);
     u_ahb.write(RATE, 32'h1);
     core_cycles(1);
     core_rst_n = 1'b0;
     use_b = 1'b0;
+
+    // A step of clk_b may still be driving for 0.2 ns after the move, so the stream
+    // starts only once clk_a has stepped.
     repeat (2) @(posedge clk_a);
+    u_converter.start(0);
     u_ddc.quiet = 1'b1;
     repeat (20) @(posedge clk_a);
     #0.29;
@@ -1172,7 +1288,6 @@ module tsc_tb;
     header_t mixed;
     logic [31:0] data;
     logic error;
-    int fall_to_rise;
     read_header("func_b", header);
     read_header("regs_mixed", mixed);
 
@@ -1181,7 +1296,7 @@ module tsc_tb;
     u_ahb.write(MARGIN, 32'd4);
     u_ahb.write(IRQ_ENABLE, SWITCH_DONE);
     stream_case("func_b", header, 0);
-    switch_rate(1'b1, 0, fall_to_rise);
+    switch_rate(1'b1, 0, BY_IRQ, 1'b1);
     expect_case("func_b", header);
     u_ddc.restart_latency_search();
     settle(300, "in mode B");
@@ -1393,8 +1508,8 @@ module tsc_tb;
   endtask
 
   // Brings the background chain of the mode in use to the named stage and returns when the
-  // RATE_B write is due. A stage whose timing must repeat runs the chain on HOLD, so that
-  // no load makes blocks stale.
+  // switch is due to start. Its RATE_B write lands 70 to 90 cycles later. A stage whose
+  // timing must repeat runs the chain on HOLD, so that no load makes blocks stale.
   task automatic reach(input string stage);
     int first;
     int second;
@@ -1428,7 +1543,7 @@ module tsc_tb;
 
         // the list is done 516 cycles after SET_DONE, and the estimate 169 cycles later
         next_set(40000, first);
-        core_cycles(575);
+        core_cycles(500);
       end
       "load": begin
         next_set(40000, first);
@@ -1458,7 +1573,6 @@ module tsc_tb;
     logic [15:0] old_bank [4];
     logic [15:0] bank [4];
     logic [31:0] data;
-    int fall_to_rise;
     int estimates_before;
     int estimates_after;
     int done_edge;
@@ -1477,7 +1591,7 @@ module tsc_tb;
 
     stream_case(old_name, old_case, 0);
     if (from_b)
-      switch_rate(1'b1, 0, fall_to_rise);
+      switch_rate(1'b1, 0, BY_RATE, 1'b0);
     expect_case(old_name, old_case);
     u_ddc.restart_latency_search();
     settle(300, "before the switch");
@@ -1486,18 +1600,21 @@ module tsc_tb;
     reach(place);
     estimates_made(estimates_before);
 
-    // the switch, as software makes it
-    u_ddc.kind = NONE;
-    u_ddc.strict = 1'b0;
-    use_b = !from_b;
-    stream_case(new_name, new_case, 0);
-    write_rate(!from_b);
+    // the switch, with the loop let off hold once RATE_B is written; the new mode plays
+    // its own tone
+    switch_start(!from_b, from_b);
     u_ahb.write(CTRL, LOOP_EN);
-    wait_status(SWITCH_DONE, 2000, "SWITCH_DONE", waited);
-    done_edge = edge_count;
-    $display("switch %s: SWITCH_DONE seen %0d cycles after the RATE write", place, waited);
+    u_ddc.span_before = new_case.span_before;
+    u_ddc.span_after = new_case.span_after;
+    u_converter.load({CASES, new_name, ".in.hex"}, new_case.groups);
+    switch_finish(!from_b, 0, BY_STATUS);
+    done_edge = switch_seen_edge;
+    // The drop of adc_valid restarts a block being captured before RATE_B is written, and
+    // that block is not counted, so a switch with only capture running sets no INTERRUPTED.
     u_ahb.read(IRQ_STATUS, data);
-    if (!data[3])
+    if (place == "capture" && data[3])
+      fail("INTERRUPTED set by a block that the drop of adc_valid had restarted before the switch");
+    if (place != "capture" && !data[3])
       fail($sformatf("INTERRUPTED clear after a switch during the %s stage", place));
     if (place == "load" && data[1])
       fail("LOAD_DONE set: the pending load was not discarded, or landed before the switch");
@@ -1510,12 +1627,9 @@ module tsc_tb;
     u_ahb.write(IRQ_STATUS, 32'h1F);
     read_bank(from_b ? SKEW_B : SKEW_A, old_bank);
 
-    // output resumes with the new bank's weights
+    // output has resumed with the new bank's weights
     expect_case(new_name, new_case);
     u_ddc.latency = new_case.latency;
-    while (dout_valid !== 1'b1 && edge_count < done_edge + 400)
-      core_cycles(1);
-    check_resume(dout_valid === 1'b1 ? u_ddc.rise_edge - u_ddc.fall_edge : -1, {"the switch at ", place});
     core_cycles(64);
     u_ddc.strict = 1'b1;
     check_bank(from_b ? SKEW_A : SKEW_B, new_case.skew, "new bank after the switch");
@@ -1557,8 +1671,11 @@ module tsc_tb;
   endtask
 
   initial begin : main
+    header_t reference;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("at=%s", place));
+    read_header("workload", reference);
+    model_latency = reference.latency;
     case (test)
       "workload": deadline = 60us;
       "func_b": deadline = 40us;
