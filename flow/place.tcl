@@ -8,14 +8,12 @@ set block [ord::get_db_block]
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # buffer_ports leaves out clocks and inputs held by case analysis, which
-# include the scan inputs. hclk and scan_clk get SLVT buffers, since every
-# cell up to a tree root is SLVT. clk_a and clk_b get none: each drives only
-# the mux gate and four flops within 10 um of its pin, and a buffer there
-# added 18 ps to the core tree's insertion at SS. The clock mux cells are
-# released for this only, since insert_buffer leaves untouchable loads alone.
+# include the scan inputs. The clock ports get SLVT buffers, since every cell
+# up to the tree root is SLVT. The clock mux cells are released for this
+# only, since insert_buffer leaves untouchable loads alone.
 set mux_cells [get_cells -hierarchical *u_clock_mux/*]
 unset_dont_touch $mux_cells
-set clock_ports {hclk scan_clk}
+set clock_ports {clk_a clk_b hclk scan_clk}
 set held_ports {scan_mode scan_en}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend held_ports "scan_in\[$chain\]"
