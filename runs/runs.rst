@@ -119,3 +119,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-22-second-signoff``
+     - ``2fa57dc``, from a fresh clone, resumed once at detailed routing
+     - sign-off (SIGNOFF FAIL: electrical and clocks, no port buffers on ``clk_a`` and ``clk_b``)
+     - 2
+     - 65,810 synthesised, 69,693 placed
+     - +8.2 / +331.5 / +365.7 (sign-off, extracted)
+     - 0
+     - +7.1 ps (func_a and func_b), +3.0 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
