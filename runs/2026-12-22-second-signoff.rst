@@ -126,7 +126,9 @@ non-inverting stages could become two inverting ones. Neither was tried.
 Not checked
 -----------
 
-The rate-switch simulation on the netlist and the new switch sequence came
-after this run's commit and were run on its database separately (verification
-document, Rate-switch simulation). The drc check sampled its default windows.
+The rate-switch simulation on the netlist came after this run's commit. Run
+afterwards on this database (``scripts/run_switch_netlist`` of commit
+``d767f4e``, extracted wires), it gave a shortest low phase of 492.3 ps at SS
+and 497.4 ps at FF in mode A, against 500 ps, and output back within 51
+cycles. With the port buffers back the SS figure returns to about 490 ps. The drc check sampled its default windows.
 The ECO's retry paths have no run that exercised them.

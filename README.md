@@ -48,7 +48,7 @@ RTL freeze: the RTL is frozen at commit `ca551ed` (unchanged since
 | throughput | 4 samples a clock | 4.000 | bench `test=workload` |
 | core tree skew, each rate mode | at most 80 ps | 34.1 ps in mode A and in mode B at SS, 30.6 ps at FF | `make check-clock-tree`, `2026-12-22-clean-signoff` |
 | core tree insertion, each rate mode | at most 350 ps | 341.7 ps in mode A, 337.8 ps in mode B, at SS | `make check-clock-tree`, `2026-12-22-clean-signoff` |
-| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); netlist with SDF after the tree: low phase 489.8 ps at SS and 497.4 ps at FF in mode A, from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`) | `make switch-sim` at commit `8e7d01f`; `scripts/run_switch_netlist` on the development database after the tree |
+| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); netlist with SDF after the tree: low phase 489.8 ps at SS and 497.4 ps at FF in mode A (492.3 ps at SS routed, without the source clocks' port buffers, in `2026-12-22-second-signoff`), from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`) | `make switch-sim` at commit `8e7d01f`; `scripts/run_switch_netlist` on the development database after the tree |
 | rate switch: output back | within 64 cycles | at most 52 cycles with software polling `IRQ_STATUS` back to back, in the switch sequence of the interface specification | `make switch-sim` at commit `8e7d01f` |
 | SLVT share | at most 32% of cells | 1.9% (1,311 of 69,528 cells) | `make check-floorplan`, `2026-12-22-clean-signoff` |
 | starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | `2026-12-22-clean-signoff` |
