@@ -131,4 +131,11 @@ afterwards on this database (``scripts/run_switch_netlist`` of commit
 ``d767f4e``, extracted wires), it gave a shortest low phase of 492.3 ps at SS
 and 497.4 ps at FF in mode A, against 500 ps, and output back within 51
 cycles. With the port buffers back the SS figure returns to about 490 ps. The drc check sampled its default windows.
-The ECO's retry paths have no run that exercised them.
+The ECO's retry after DRT-1231 and its full reroute have no run that
+exercised them. Its routing path was tried once afterwards, outside make:
+``flow/eco_round.sh`` of this commit in func_a on this run's routed
+database, with the hold repair's margin raised to 12 ps in a copy of
+``flow/eco.tcl`` so that it had something to route. It inserted one hold
+buffer, routed two nets again, and the router went 11, 11, 11, 0 violations
+over the whole die in 37 minutes on eight threads. The round read the count
+from the log and passed its open-net and marker checks (exit code 0).
