@@ -14,8 +14,8 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 # clock mux cells
 set gate_a [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_mux/u_gate_a/*]
 set gate_b [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_mux/u_gate_b/*]
-set mux_or [get_cells -hierarchical -filter "ref_name =~ OR2*" *u_clock_mux/u_or]
-set mux_out [get_pins -of_objects $mux_or -filter "direction == output"]
+set mux_core [get_cells -hierarchical -filter "ref_name =~ OAI22*" *u_clock_mux/u_scan_mux_core]
+set mux_out [get_pins -of_objects $mux_core -filter "direction == output"]
 
 # converter clocks
 create_clock -name clk_a -period 1000 [get_ports clk_a]
@@ -45,7 +45,9 @@ if {$mode eq "shift"} {
   set core_clock scan_clk
 } elseif {$tree_built} {
   # The source reaches the mux output through a gate, so the clock is
-  # -combinational to keep its latency off the gate's enable register.
+  # -combinational to keep its latency off the gate's enable register. It
+  # stands on the scan mux's output, where the source's two inversions, in
+  # the join and the scan mux, have cancelled.
   create_generated_clock -name core_clk -combinational \
     -source [get_ports $core_source($mode)] -master_clock $core_source($mode) $mux_out
   set_clock_uncertainty -setup [expr {$mode eq "func_a" ? 30 : 40}] [get_clocks core_clk]

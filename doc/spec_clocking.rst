@@ -28,20 +28,29 @@ mode          case analysis                                                clock
 Glitch-free mux
 ~~~~~~~~~~~~~~~
 
-``tsc_clock_mux`` gates each source with a kit ICG and ORs the two gated
-clocks. Each gate's enable is the second of two flip-flops clocked by that
+``tsc_clock_mux`` gates each source with a kit ICG and joins the two gated
+clocks in a NOR, whose output the core's scan mux, an OAI22, inverts back. Each gate's enable is the second of two flip-flops clocked by that
 gate's own source, and each side asks to open only while the other side's
 enable is low. Every cell on the clock path is an SLVT kit cell instantiated
 by name, so synthesis keeps it as written and the constraints can find it.
 The flow must not resize these cells or swap their threshold.
+
+The join and the core's scan mux are inverting, so each edge of the source
+passes one rising and one falling output on its way to the tree, and their
+rise and fall delays nearly cancel. From the port buffer to the mux output
+the kit's Liberty gives a fall 1.3 ps faster than the rise at SS, 1.2 ps at
+TT and 1.5 ps at FF, where an OR and an AO22 gave a fall 12.5, 5.9 and
+2.7 ps slower (design review R8, duty-cycle distortion). The scan clock
+passes an inverter ahead of the OAI22.
 
 =============================================  =========================  ===================================================
 instance                                       cell                       job
 =============================================  =========================  ===================================================
 ``u_clock_mux/u_gate_a/u_icg``                 ``ICGx1_ASAP7_75t_SL``     gates ``clk_a``
 ``u_clock_mux/u_gate_b/u_icg``                 ``ICGx1_ASAP7_75t_SL``     gates ``clk_b``
-``u_clock_mux/u_or``                           ``OR2x2_ASAP7_75t_SL``     joins the gated clocks
-``u_clock_mux/u_scan_mux_core``                ``AO22x2_ASAP7_75t_SL``    ``scan_clk`` or the source, root of the core tree
+``u_clock_mux/u_join``                         ``NOR2x2_ASAP7_75t_SL``    joins the gated clocks, inverted
+``u_clock_mux/u_scan_inv``                     ``INVx2_ASAP7_75t_SL``     inverts ``scan_clk`` for the core's scan mux
+``u_clock_mux/u_scan_mux_core``                ``OAI22x1_ASAP7_75t_SL``   ``scan_clk`` or the source, root of the core tree
 ``u_clock_mux/u_scan_mux_ahb``                 ``AO22x2_ASAP7_75t_SL``    ``scan_clk`` or ``hclk``, root of the AHB tree
 ``u_clock_mux/u_sync_a/stage1``, ``stage2``    flip-flops on ``clk_a``    enable of the ``clk_a`` gate (``open_a``)
 ``u_clock_mux/u_sync_b/stage1``, ``stage2``    flip-flops on ``clk_b``    enable of the ``clk_b`` gate (``open_b``)

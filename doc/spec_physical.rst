@@ -167,7 +167,7 @@ flip-flop and SRAM clock pin.
 =============================================  ===========
 part                                           budget (ps)
 =============================================  ===========
-port buffer, ICG, OR and AO22, SLVT, derated   100
+port buffer, ICG, NOR, OAI22, SLVT, derated    100
 trunk from the west edge to the core centre    40
 tree below the trunk                           210
 =============================================  ===========
@@ -201,13 +201,13 @@ rate mode at one corner (``make check-clock-tree``, which runs both modes at
 the slow and the fast corner, on the final database with its extracted
 parasitics). It takes the late arrival of the core clock at every flip-flop
 and SRAM clock pin: insertion is the latest, and skew the latest less the
-earliest. It also reports the rise and fall latency at the OR output and at
-the scan mux output, which show the duty-cycle distortion that the mux adds
+earliest. It also reports the rise and fall latency at the scan mux output,
+which show the duty-cycle distortion that the mux adds
 in every cycle (finding R8) and, from one mode to the other, how well the
 ``clk_b`` path matches the ``clk_a`` path. It fails when no tree is built.
 
 The timer sees the source clock at the core registers until the tree is
-built. The constraints create ``core_clk`` on the OR output only once
+built. The constraints create ``core_clk`` on the scan mux output only once
 ``clock_tree_built`` is set, because two clocks defined on a mux output stop
 the tree builder. Port budgets count from the mean clock arrival at the port
 registers (``at_mean_arrival``), which is the ideal clock edge until then.

@@ -247,8 +247,8 @@ whole twiddle table back.
 
 The testbench probes the design by hierarchy and checks:
 
-* every high and low phase of ``u_clock_mux/core_clk``, the net after the OR
-  and the scan mux, against 500 ps with ``$realtime``, over the whole run,
+* every high and low phase of ``u_clock_mux/core_clk``, the net after the
+  join and the scan mux, against 500 ps with ``$realtime``, over the whole run,
   and that ``gated_a`` and ``gated_b`` are never high together,
 * at every rising edge at the mux output outside reset, that the group on
   the port was launched by the source that made the edge whenever
@@ -275,9 +275,11 @@ The testbench probes the design by hierarchy and checks:
 * after each core reset, that the mux is back on ``clk_a``, ``RATE`` reads
   zero, and the twiddle table has kept its content.
 
-The cell models are the function-only models in ``tb/models/``. They were
-compared with the kit's RVT Verilog models of ICGx1, OR2x2 and AO22x2 over
-20,000 random input steps in Icarus, without a mismatch.
+The cell models are the function-only models in ``tb/models/``. Those of
+ICGx1 and AO22x2 were compared with the kit's RVT Verilog models over 20,000
+random input steps in Icarus, without a mismatch, as were those of NOR2x2,
+OAI22x1 and INVx2 when the mux took them (a NOR model made an AND on purpose
+gave 10,093 mismatches in the same run).
 
 Running it
 ~~~~~~~~~~

@@ -17,7 +17,7 @@ close $swaps
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
-set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
+set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_join *u_clock_mux/u_scan_inv *u_clock_mux/u_scan_mux_*}]
 
 # The routed wires come extracted with the kit's rules, as sign-off extracts
 # them, from a session of their own, since extraction drops the router's

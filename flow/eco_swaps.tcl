@@ -5,7 +5,7 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
-set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
+set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_join *u_clock_mux/u_scan_inv *u_clock_mux/u_scan_mux_*}]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)

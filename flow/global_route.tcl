@@ -4,7 +4,7 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
-set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_or *u_clock_mux/u_scan_mux_*}]
+set_dont_touch [get_cells -hierarchical {*u_clock_mux/u_gate_* *u_clock_mux/u_join *u_clock_mux/u_scan_inv *u_clock_mux/u_scan_mux_*}]
 
 # M1 carries the cells' own pins and rails, and M8 and M9 belong to the
 # chip's power. The keep-out is closed to M2 to M5 by the floorplan's

@@ -25,7 +25,7 @@ proc clock_mux_of {inst} {
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match AO22* $master] && [string match *u_clock_mux/* [$cell getName]]} {
+    if {[regexp {^(AO22|OAI22)} $master] && [string match *u_clock_mux/* [$cell getName]]} {
       return $cell
     }
     if {[string match ICG* $master]} {
@@ -79,12 +79,12 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains [$mux getName] $inst
 }
-# The core's scan mux is the one that the glitch-free OR feeds.
+# The core's scan mux is the one that the glitch-free mux's join feeds.
 dict for {mux flops} $domains {
   foreach iterm [[$block findInst $mux] getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [driver_of [$iterm getNet]]
-    if {$driver ne "" && [string match OR2* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && [string match *u_clock_mux/u_join [[$driver getInst] getName]]} {
       set core_mux $mux
     }
   }

@@ -25,7 +25,8 @@ module tsc_clock_mux (
   logic request_b;
   logic gated_a;
   logic gated_b;
-  logic source_clk;
+  logic source_clk_n;
+  logic scan_clk_n;
   logic function_mode;
 
   // interlock
@@ -63,20 +64,32 @@ module tsc_clock_mux (
     .gated_clk   (gated_b)
   );
 
-  OR2x2_ASAP7_75t_SL u_or (
+  // The gated sources join in a NOR and the core's scan mux is an OAI22, two
+  // inverting stages, so that each edge of the source passes one rising and
+  // one falling output. Their rise and fall delays then nearly cancel: from
+  // the port buffer to the mux output they differ by 1.2 to 1.5 ps at SS, TT
+  // and FF, against 2.7 to 12.5 ps through an OR and an AO22 (design review
+  // R8, duty-cycle distortion).
+  NOR2x2_ASAP7_75t_SL u_join (
     .A (gated_a),
     .B (gated_b),
-    .Y (source_clk)
+    .Y (source_clk_n)
   );
 
   // scan muxes
   assign function_mode = ~scan_mode;
 
-  AO22x2_ASAP7_75t_SL u_scan_mux_core (
-    .A1 (source_clk),
-    .A2 (function_mode),
-    .B1 (scan_clk),
-    .B2 (scan_mode),
+  INVx2_ASAP7_75t_SL u_scan_inv (
+    .A (scan_clk),
+    .Y (scan_clk_n)
+  );
+
+  // core_clk = ~((source_clk_n | scan_mode) & (scan_clk_n | function_mode))
+  OAI22x1_ASAP7_75t_SL u_scan_mux_core (
+    .A1 (source_clk_n),
+    .A2 (scan_mode),
+    .B1 (scan_clk_n),
+    .B2 (function_mode),
     .Y  (core_clk)
   );
 

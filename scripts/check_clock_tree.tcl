@@ -45,7 +45,7 @@ sta::worst_slack_cmd max
 set latest {}
 set count 0
 set unbuffered 0
-set mux_out [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_clock_mux/u_scan_mux_core] -filter "direction == output"]
+set mux_out [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ OAI22*" *u_clock_mux/u_scan_mux_core] -filter "direction == output"]
 set root_net [get_nets -of_objects $mux_out]
 foreach pin $sinks {
   set times [arrivals $pin]
@@ -60,8 +60,8 @@ if {$count == 0} {
   puts "check_clock_tree: $mode: FAIL core_clk reaches no sink"
   exit 1
 }
-# rise and fall at the mux outputs, for the duty cycle that the tree passes on
-foreach pin [list [get_pins u_clock_mux/u_or/Y] $mux_out] {
+# rise and fall at the mux output, for the duty cycle that the tree passes on
+foreach pin [list $mux_out] {
   foreach edge {rise fall} {
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator $edge max]

@@ -141,7 +141,7 @@ module tsc_reset_tb;
     known[40] = !$isunknown(dut.set_done);
     known[41] = !$isunknown(dut.estimate_valid);
     known[42] = !$isunknown(dut.corr_valid);
-    known[43] = !$isunknown(dut.u_clock_mux.source_clk);
+    known[43] = !$isunknown(dut.u_clock_mux.source_clk_n);
     return known;
   endfunction
 
@@ -190,7 +190,7 @@ module tsc_reset_tb;
       40: return "set_done";
       41: return "estimate_valid";
       42: return "corr_valid";
-      43: return "u_clock_mux.source_clk";
+      43: return "u_clock_mux.source_clk_n";
       default: return "?";
     endcase
   endfunction

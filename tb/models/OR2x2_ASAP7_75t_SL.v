@@ -1,9 +1,0 @@
-// Simulation model of the kit cell OR2x2_ASAP7_75t_SL, function only
-module OR2x2_ASAP7_75t_SL (Y, A, B);
-  output Y;
-  input A;
-  input B;
-
-  assign Y = A | B;
-
-endmodule
