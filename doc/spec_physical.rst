@@ -180,7 +180,12 @@ own (``flow/cts.tcl``):
 * The trunk starts with a ``BUFx16f_ASAP7_75t_SL`` right at the scan mux, so
   that the mux drives no long wire, and runs straight to the mean position of
   the core's clock pins, with one more such buffer every 150 um and the last
-  at that point. On the current floorplan that is two buffers over 113 um.
+  at that point. On the current floorplan that is two buffers over 111 um.
+  The trunk's wires between its buffers take a non-default rule of double
+  width and spacing on M4 to M7: at the default width the 111 um had
+  1.4 kohm and 19 fF, 27 ps of wire delay and an 80 ps slew at the centre
+  buffer, which made that buffer 7 ps slower and its fall 6 ps slower than
+  its rise (extracted, run ``2026-12-22-second-signoff``).
   The tree builder skips a net that one of its own buffer sizes drives, which
   is why the trunk takes a size that the tree does not use.
 * The tree builder then builds the core tree below the trunk's last net and

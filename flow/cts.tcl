@@ -84,6 +84,18 @@ for {set i 0} {$i <= $steps} {incr i} {
 }
 set_dont_touch $mux_cells
 set tap_net $net_name
+
+# The trunk's wires take double width and spacing. At the default width the
+# 111 um from the mux to the centre had 1.4 kohm and 19 fF: 27 ps of wire
+# delay, and an 80 ps slew at the centre buffer, which made that buffer 7 ps
+# slower and its fall 6 ps slower than its rise (record of the clock tree's
+# stages, second sign-off run). Half the resistance shortens both.
+create_ndr -name trunk_wide -width {M1:M3 *1 M4:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+foreach inst [lrange $trunk 0 end-1] {
+  set net [[$inst findITerm Y] getNet]
+  assign_ndr -ndr trunk_wide -net [$net getName]
+  puts "cts: [$net getName] routed at double width and spacing"
+}
 detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
