@@ -91,18 +91,22 @@ puts [format "check_clock_tree: %s: %d sinks, insertion %.1f ps at %s, earliest 
   $mode $count $insertion $late_pin $first $early_pin $skew]
 
 # insertion by part, along the clock path of the latest sink
-# Ahead of the mux output the arrivals are those of the source clock.
+# Ahead of the mux output the arrivals are those of the source clock. Between
+# the join and the scan mux the rising clock edge falls, so both transitions
+# are searched for the clock's rising edge.
 proc late_arrival {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock" [$path tag]]} {
-      lappend found [sta::time_sta_ui [$path arrival]]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock" [$path tag]]} {
+        lappend found [sta::time_sta_ui [$path arrival]]
+      }
     }
+    $paths finish
   }
-  $paths finish
   if {![llength $found]} {
     return ""
   }
