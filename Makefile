@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place route views ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 # A stage that fails leaves no output behind that a later make would take as built.
@@ -221,6 +221,23 @@ scan-flush: $(BUILD)/6_final.odb
 
 picture: $(BUILD)/6_final.odb
 	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_routed.png
+
+# where each mode closed: worst setup and hold slack by path class, each mode
+# at the slow and the fast corner in a session of its own, side by side
+closure-report: $(BUILD)/6_final.odb
+	@mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    INPUT=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SIGNOFF_MODE=$$mode CORNER=$$corner \
+	      openroad -threads 1 -no_init -exit scripts/report_closure.tcl > $(REPORTS)/closure_$${mode}_$$corner.txt 2>&1 & \
+	  done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  grep -q 'whole design' $(REPORTS)/closure_$${mode}_$$corner.txt || { echo "closure-report: $$mode $$corner did not finish"; status=1; }; \
+	  grep '^closure:' $(REPORTS)/closure_$${mode}_$$corner.txt; \
+	done; done; \
+	exit $$status
 
 # Sign-off: the flow to GDS and the hand-off views, the signoff command, and
 # the project's own scripts. Every part runs, and any failure fails the target.
