@@ -3,95 +3,18 @@
 
 module tsc_reset_tb;
 
-  localparam logic [13:0] ID = 14'h0000;
-  localparam logic [13:0] CORE_STATE = 14'h0004;
-  localparam logic [13:0] RATE = 14'h0014;
-  localparam logic [13:0] STATUS = 14'h0030;
-  localparam logic [13:0] IRQ_STATUS = 14'h0034;
-  localparam logic [13:0] IRQ_ENABLE = 14'h0038;
+  // settings of the shared host and clocks
+  localparam int AHB_WAIT_LIMIT = 2000;
+  localparam bit AHB_JUDGE_RESPONSE = 1'b0;
+  localparam int CLK_B_START_PS = 310;
 
-  localparam realtime A_HALF = 0.5;
-  localparam realtime B_HALF = 0.66665;
-  localparam realtime H_HALF = 1.25;
-  localparam realtime DRIVE_DELAY = 0.2;
-
-  // the specification's shortest core reset: 8 cycles of the slower clock
-  localparam realtime RESET_LOW = 8 * 2 * B_HALF;
+`include "tsc_switch_common.svh"
 
   localparam int RUN_CYCLES = 400;
 
-  int      errors = 0;
   int      checks = 0;
   bit      checking = 1'b0;
   realtime check_from = 0.0;
-
-  logic clk_a = 1'b0;
-  logic clk_b = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
-
-  initial
-    forever #(A_HALF) clk_a = ~clk_a;
-
-  initial begin
-    #0.31;
-    forever #(B_HALF) clk_b = ~clk_b;
-  end
-
-  initial begin
-    #0.17;
-    forever #(H_HALF) hclk = ~hclk;
-  end
-
-  initial
-    forever #5.0 scan_clk = ~scan_clk;
-
-  // every input defined from time zero
-  logic        adc_valid = 1'b0;
-  logic [47:0] adc_data = '0;
-  logic        hsel = 1'b0;
-  logic [13:0] haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic        hwrite = 1'b0;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
-  logic        dout_valid;
-  logic [63:0] dout_data;
-  logic [7:0]  scan_out;
-  logic        hreadyout;
-  logic        hresp;
-  logic [31:0] hrdata;
-  logic        irq;
-
-  tsc dut (
-    .clk_a      (clk_a),
-    .clk_b      (clk_b),
-    .core_rst_n (core_rst_n),
-    .adc_valid  (adc_valid),
-    .adc_data   (adc_data),
-    .scan_clk   (scan_clk),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (8'h00),
-    .scan_out   (scan_out),
-    .dout_valid (dout_valid),
-    .dout_data  (dout_data),
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hwdata     (hwdata),
-    .hready     (hreadyout),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .irq        (irq)
-  );
 
   // outputs and the controls that decide clocking, switching, the chain and the host port
   localparam int SIGNALS = 44;
@@ -239,47 +162,9 @@ module tsc_reset_tb;
     if (core_rst_n && use_b)
       converter_step();
 
-  // AHB-Lite host
-  task automatic ahb_access(input logic write, input logic [13:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
-    int waits;
-    waits = 0;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = addr;
-    hwrite = write;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = wdata;
-    forever begin
-      @(negedge hclk);
-      if (hreadyout === 1'b1)
-        break;
-      waits++;
-      if (waits > 2000) begin
-        errors++;
-        $display("RESET FAIL no AHB response at 0x%04h", addr);
-        break;
-      end
-    end
-    rdata = hrdata;
-    error = hresp;
-  endtask
-
-  task automatic ahb_read(input logic [13:0] addr, output logic [31:0] data);
-    logic error;
-    ahb_access(1'b0, addr, 32'h0, data, error);
-  endtask
-
-  task automatic ahb_write(input logic [13:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    ahb_access(1'b1, addr, data, rdata, error);
+  task automatic fail(input string text);
+    errors++;
+    $display("RESET FAIL %s", text);
   endtask
 
   task automatic core_cycles(input int count);

@@ -3,99 +3,23 @@
 
 module tsc_switch_netlist_tb;
 
-  // register map
-  localparam logic [13:0] CORE_STATE = 14'h0004;
-  localparam logic [13:0] CTRL = 14'h0010;
-  localparam logic [13:0] RATE = 14'h0014;
-  localparam logic [13:0] IRQ_STATUS = 14'h0034;
-  localparam logic [13:0] IRQ_ENABLE = 14'h0038;
+  // settings of the shared host and clocks
+  localparam int AHB_WAIT_LIMIT = 4000;
+  localparam bit AHB_JUDGE_RESPONSE = 1'b1;
+  localparam int CLK_B_START_PS = 0;
 
-  localparam logic [31:0] SWITCH_DONE = 32'h04;
-
-  // clocks, in ns
-  localparam realtime A_HALF = 0.5;
-  localparam realtime B_HALF = 0.66665;
-  localparam realtime H_HALF = 1.25;
-  localparam realtime AHB_DRIVE = 0.2;
-  localparam realtime RESET_LOW = 8 * 2 * B_HALF;
+`define TSC_NETLIST
+`include "tsc_switch_common.svh"
+`undef TSC_NETLIST
 
   // stimulus and limits
   localparam int LATENCY = 12;
-  localparam int TONE_BIN = 100;
-  localparam real TONE_AMPLITUDE = 1600.0;
   localparam int RESUME_LIMIT = 64;
   localparam int MOVE_CYCLES = 16;
   localparam int HISTORY = 64;
   localparam int SWITCHES = 4;
 
   realtime min_phase = 0.5;
-  int errors = 0;
-
-  logic clk_a = 1'b0;
-  logic clk_b = 1'b0;
-  logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
-
-  initial
-    forever #(A_HALF) clk_a = ~clk_a;
-
-  initial begin
-    int offset_ps;
-    if (!$value$plusargs("offset_ps=%d", offset_ps))
-      offset_ps = 0;
-    #(offset_ps / 1000.0);
-    forever #(B_HALF) clk_b = ~clk_b;
-  end
-
-  initial begin
-    #0.17;
-    forever #(H_HALF) hclk = ~hclk;
-  end
-
-  // dut
-  logic        adc_valid = 1'b0;
-  logic [47:0] adc_data = '0;
-  wire         dout_valid;
-  wire  [63:0] dout_data;
-  wire  [7:0]  scan_out;
-  logic        hsel = 1'b0;
-  logic [13:0] haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic        hwrite = 1'b0;
-  logic [31:0] hwdata = '0;
-  wire         hreadyout;
-  wire         hresp;
-  wire  [31:0] hrdata;
-  wire         irq;
-
-  tsc dut (
-    .clk_a      (clk_a),
-    .clk_b      (clk_b),
-    .core_rst_n (core_rst_n),
-    .adc_valid  (adc_valid),
-    .adc_data   (adc_data),
-    .scan_clk   (1'b0),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (8'h00),
-    .scan_out   (scan_out),
-    .dout_valid (dout_valid),
-    .dout_data  (dout_data),
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (3'd2),
-    .hwdata     (hwdata),
-    .hready     (hreadyout),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .irq        (irq)
-  );
 
   // mux cells of the netlist
   wire core_clk = dut.\u_clock_mux/u_scan_mux_core .Y;
@@ -110,81 +34,12 @@ module tsc_switch_netlist_tb;
       $display("SWITCH FAIL %s at %0.3f ns", text, $realtime);
   endtask
 
-  // AHB-Lite host, one transfer at a time
-  task automatic ahb_access(input logic write, input logic [13:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
-    int waits = 0;
-    @(posedge hclk);
-    #(AHB_DRIVE);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = addr;
-    hwrite = write;
-    @(posedge hclk);
-    #(AHB_DRIVE);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = wdata;
-    forever begin
-      @(negedge hclk);
-      if (hreadyout === 1'b1)
-        break;
-      waits++;
-      if (waits > 4000) begin
-        fail($sformatf("no AHB response at 0x%04h", addr));
-        break;
-      end
-    end
-    rdata = hrdata;
-    error = hresp;
-  endtask
-
-  task automatic ahb_write(input logic [13:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    ahb_access(1'b1, addr, data, rdata, error);
-    if (error !== 1'b0)
-      fail($sformatf("write of 0x%08h to 0x%04h refused", data, addr));
-  endtask
-
-  task automatic ahb_read(input logic [13:0] addr, output logic [31:0] data);
-    logic error;
-    ahb_access(1'b0, addr, 32'h0, data, error);
-    if (error !== 1'b0)
-      fail($sformatf("read of 0x%04h refused", addr));
-  endtask
-
-  // converter: a tone on the clock of the current mode
-  logic use_b = 1'b0;
-  logic traffic = 1'b0;
-  logic launch_b = 1'b0;
-  int   sample_group = 0;
-  logic [11:0] tone [1024];
-
-  initial begin
-    for (int n = 0; n < 1024; n++)
-      tone[n] = 12'(int'($floor(TONE_AMPLITUDE * $sin(2.0 * 3.14159265358979 * TONE_BIN * n / 1024.0) + 0.5)));
-  end
-
   // The converter launches half a period after its edge, so that the group is
   // stable at the port registers, which see the clock after the mux and trunk.
-  task automatic converter_step(input logic from_b);
-    #(from_b ? B_HALF : A_HALF);
-    adc_valid = traffic;
-    launch_b = from_b;
-    for (int k = 0; k < 4; k++)
-      adc_data[12*k +: 12] = tone[(4 * sample_group + k) % 1024];
-    sample_group++;
-  endtask
+  localparam realtime LAUNCH_A = A_HALF;
+  localparam realtime LAUNCH_B = B_HALF;
 
-  always @(posedge clk_a)
-    if (!use_b)
-      converter_step(1'b0);
-
-  always @(posedge clk_b)
-    if (use_b)
-      converter_step(1'b1);
+`include "tsc_switch_converter.svh"
 
   // phases at the mux output, over the run and in each switch window
   realtime last_change = 0.0;

@@ -3,38 +3,17 @@
 
 module tsc_switch_tb;
 
-  // register map
-  localparam logic [13:0] CORE_STATE = 14'h0004;
-  localparam logic [13:0] CTRL = 14'h0010;
-  localparam logic [13:0] RATE = 14'h0014;
-  localparam logic [13:0] BLOCKS = 14'h0018;
-  localparam logic [13:0] REF_BIN = 14'h0020;
-  localparam logic [13:0] IRQ_STATUS = 14'h0034;
-  localparam logic [13:0] IRQ_ENABLE = 14'h0038;
-  localparam logic [13:0] SKEW_A = 14'h0040;
-  localparam logic [13:0] SKEW_B = 14'h0050;
-  localparam logic [13:0] TWIDDLE = 14'h1000;
+  // settings of the shared host and clocks
+  localparam int AHB_WAIT_LIMIT = 4000;
+  localparam bit AHB_JUDGE_RESPONSE = 1'b1;
+  localparam int CLK_B_START_PS = 0;
 
-  localparam logic [31:0] LOOP_EN = 32'h1;
-  localparam logic [31:0] REF_MANUAL = 32'h4;
-  localparam logic [31:0] SWITCH_DONE = 32'h04;
-  localparam logic [31:0] INTERRUPTED = 32'h08;
+`include "tsc_switch_common.svh"
 
   localparam int TERMS = tsc_pkg::TERMS;
   localparam int LATENCY = tsc_coeff_pkg::LATENCY;
 
-  // clocks, in ns
-  localparam realtime A_HALF = 0.5;
-  localparam realtime B_HALF = 0.66665;
-  localparam realtime H_HALF = 1.25;
-  localparam realtime DRIVE_DELAY = 0.2;
-
-  // 8 cycles of the slower clock, the specification's shortest core reset
-  localparam realtime RESET_LOW = 8 * 2 * B_HALF;
-
   // stimulus and limits
-  localparam int TONE_BIN = 100;
-  localparam real TONE_AMPLITUDE = 1600.0;
   localparam int RESUME_LIMIT = 64;
   localparam int OUTPUT_TOLERANCE = 512;
   localparam int HISTORY = 64;
@@ -50,129 +29,11 @@ module tsc_switch_tb;
   realtime min_phase = 0.5;
   bit inject_glitch = 1'b0;
   bit old_order = 1'b0;
-  int errors = 0;
-
-  logic clk_a = 1'b0;
-  logic clk_b = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic hresetn = 1'b0;
-
-  initial
-    forever #(A_HALF) clk_a = ~clk_a;
-
-  // clk_b starts offset_ps after clk_a
-  initial begin
-    int offset_ps;
-    if (!$value$plusargs("offset_ps=%d", offset_ps))
-      offset_ps = 0;
-    #(offset_ps / 1000.0);
-    forever #(B_HALF) clk_b = ~clk_b;
-  end
-
-  initial begin
-    #0.17;
-    forever #(H_HALF) hclk = ~hclk;
-  end
-
-  initial
-    forever #5.0 scan_clk = ~scan_clk;
-
-  // dut
-  logic        adc_valid = 1'b0;
-  logic [47:0] adc_data = '0;
-  logic        dout_valid;
-  logic [63:0] dout_data;
-  logic [7:0]  scan_out;
-  logic        hsel = 1'b0;
-  logic [13:0] haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic        hwrite = 1'b0;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
-  logic        hreadyout;
-  logic        hresp;
-  logic [31:0] hrdata;
-  logic        irq;
-
-  tsc dut (
-    .clk_a      (clk_a),
-    .clk_b      (clk_b),
-    .core_rst_n (core_rst_n),
-    .adc_valid  (adc_valid),
-    .adc_data   (adc_data),
-    .scan_clk   (scan_clk),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (8'h00),
-    .scan_out   (scan_out),
-    .dout_valid (dout_valid),
-    .dout_data  (dout_data),
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hwdata     (hwdata),
-    .hready     (hreadyout),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .irq        (irq)
-  );
 
   task automatic fail(input string text);
     errors++;
     if (errors <= 30)
       $display("SWITCH FAIL %s at %0.3f ns", text, $realtime);
-  endtask
-
-  // AHB-Lite host, one transfer at a time; slave outputs are judged at the falling edge
-  task automatic ahb_access(input logic write, input logic [13:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
-    int waits = 0;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = addr;
-    hwrite = write;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = wdata;
-    forever begin
-      @(negedge hclk);
-      if (hreadyout === 1'b1)
-        break;
-      waits++;
-      if (waits > 4000) begin
-        fail($sformatf("no AHB response at 0x%04h", addr));
-        break;
-      end
-    end
-    rdata = hrdata;
-    error = hresp;
-  endtask
-
-  task automatic ahb_write(input logic [13:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    ahb_access(1'b1, addr, data, rdata, error);
-    if (error !== 1'b0)
-      fail($sformatf("write of 0x%08h to 0x%04h refused", data, addr));
-  endtask
-
-  task automatic ahb_read(input logic [13:0] addr, output logic [31:0] data);
-    logic error;
-    ahb_access(1'b0, addr, 32'h0, data, error);
-    if (error !== 1'b0)
-      fail($sformatf("read of 0x%04h refused", addr));
   endtask
 
   // twiddle table, quarter wave
@@ -190,34 +51,11 @@ module tsc_switch_tb;
     end
   end
 
-  // converter: a tone, one group a clock on the clock of the current mode
-  logic use_b = 1'b0;
-  logic traffic = 1'b0;
-  logic launch_b = 1'b0;
-  int   sample_group = 0;
-  logic [11:0] tone [1024];
+  // converter launch, just after the clock edge
+  localparam realtime LAUNCH_A = DRIVE_DELAY;
+  localparam realtime LAUNCH_B = DRIVE_DELAY;
 
-  initial begin
-    for (int n = 0; n < 1024; n++)
-      tone[n] = 12'(int'($floor(TONE_AMPLITUDE * $sin(2.0 * 3.14159265358979 * TONE_BIN * n / 1024.0) + 0.5)));
-  end
-
-  task automatic converter_step(input logic from_b);
-    #(DRIVE_DELAY);
-    adc_valid = traffic;
-    launch_b = from_b;
-    for (int k = 0; k < 4; k++)
-      adc_data[12*k +: 12] = tone[(4 * sample_group + k) % 1024];
-    sample_group++;
-  endtask
-
-  always @(posedge clk_a)
-    if (!use_b)
-      converter_step(1'b0);
-
-  always @(posedge clk_b)
-    if (use_b)
-      converter_step(1'b1);
+`include "tsc_switch_converter.svh"
 
   // clock phases at the mux output
   realtime last_change = 0.0;
