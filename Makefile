@@ -242,8 +242,10 @@ closure-report: $(BUILD)/6_final.odb
 # Sign-off: the flow to GDS and the hand-off views, the signoff command, and
 # the project's own scripts. Every part runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
-# A failing script whose key stands in signoff/pending is a listed miss and
-# leaves the status alone, as a pending row does for the sign-off command.
+# The netlist switch simulation exits with 3 when it missed only the phase
+# limit. That miss stands in signoff/pending as switch_netlist and leaves the
+# status alone, as a pending row does for the sign-off command; any other
+# failure fails the target.
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
@@ -252,7 +254,8 @@ signoff: views
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) switch-sim || status=1; \
-	$(MAKE) switch-netlist || listed switch_netlist || status=1; \
+	netlist=0; SWITCH_BUILD=$(BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist --db $(BUILD)/6_final.odb || netlist=$$?; \
+	case $$netlist in 0) ;; 3) listed switch_netlist || status=1 ;; *) status=1 ;; esac; \
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
