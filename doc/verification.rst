@@ -203,6 +203,11 @@ cycle counts, so a later timing change of the loop could hide it again.
 Rate-switch simulation
 ----------------------
 
+The three testbenches in ``tests/switch/`` (rate switch, rate switch on the
+netlist, four-state reset) take the register map, the clocks, the ``tsc``
+instance and the AHB-Lite host from ``tsc_switch_common.svh``, and the two
+switch testbenches take the tone converter from ``tsc_switch_converter.svh``.
+
 ``scripts/run_switch_sim`` builds ``tests/switch/tsc_switch_tb.sv`` with the
 whole design in Verilator (``--binary --timing``, timescale 1 ns / 1 fs) and
 runs it twelve times. The clocks are ``clk_a`` at 1000 ps, ``clk_b`` at

@@ -130,3 +130,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-23-closing-signoff``
+     - ``eb8cd21``, from a fresh clone, one uninterrupted ``make signoff``
+     - sign-off (SIGNOFF PASS; the netlist switch simulation did not run, see the record)
+     - 2
+     - 65,810 synthesised, 69,542 placed
+     - +0.2 / +323.5 / +345.6 (sign-off, extracted)
+     - 0
+     - +9.1 ps (func_a and func_b), +7.3 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
