@@ -20,6 +20,8 @@ if {$mode eq "shift"} {
 }
 set core_registers [all_registers -clock $core_clock]
 set ahb_registers [all_registers -clock $ahb_clock]
+# the mux's interlock and the reset synchronisers run on the source clocks
+set source_registers [all_registers -clock [get_clocks {clk_a clk_b}]]
 
 # class name, -from objects, -to objects; an empty list means any
 set classes [list \
@@ -28,6 +30,8 @@ set classes [list \
   [list "AHB inputs" [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] {}] \
   [list "AHB outputs" {} [get_ports {hreadyout hresp hrdata[*] irq}]] \
   [list "core reset" [get_ports core_rst_n] {}] \
+  [list "from the source clocks" $source_registers {}] \
+  [list "to the source clocks" {} $source_registers] \
 ]
 if {$mode eq "shift"} {
   lappend classes [list "scan inputs" [get_ports {scan_in[*] scan_en}] {}]
