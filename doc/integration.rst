@@ -10,10 +10,8 @@ slave and ``irq`` sit on the north edge on M5. The full port list and the
 register map are in the interface specification, sections Ports and
 Registers.
 
-The figures below come from run ``2026-12-22-clean-signoff`` (commit
-``caaf6a2``), whose sign-off command passed, unless a line names another run.
-That run is not the release run, which is still to come, and the release
-run's figures will replace these.
+The figures below come from the release run ``2026-12-23-release``, whose
+sign-off command passed, unless a line names another run.
 
 Clocks
 ------
@@ -48,11 +46,12 @@ under Port budgets).
 These budgets count from the mean arrival of the core clock at the block's
 port registers, not from the clock pin, and that arrival lies behind the pin
 by the block's tree. The core tree's insertion (its latest sink) was
-341.7 ps in mode A and 337.8 ps in mode B at SS, and 236.6 and 234.2 ps at
+328.8 ps in mode A and 324.7 ps in mode B at SS, and 220.1 and 217.5 ps at
 FF. The chip must clock the converter and the DDC so that their offset from
 the block's port registers, with the wires, stays within the budgets. The
 timing models carry the insertion, and a chip-level timing run sees it.
-Output hold at the ports had 44.0 ps to spare at FF in both rate modes.
+Output hold at the DDC ports had 44.9 ps to spare at FF in both rate modes
+(closure note, Port paths).
 
 Rate switch
 -----------
@@ -219,8 +218,8 @@ VSS    x = 50 + 50i,            8 (x 50 to 200, y 50 and 100)
        y = 50 + 50j
 =====  =======================  ==========================================
 
-With those bumps the static drop was 1.43% on VDD and 2.15% on VSS against
-3% for each rail, at 94.4 mW in the workload. That limit covers the path from
+With those bumps the static drop was 1.43% on VDD and 2.17% on VSS against
+3% for each rail, at 94.5 mW in the workload. That limit covers the path from
 bump to cell, and the drop from the chip's supply to the bumps adds to it.
 The SRAMs' power was taken as 6 mW for each 256x64 and 3 mW for the 256x32.
 It rests on their typical-only views, and the drop is an estimate. A bump
@@ -245,7 +244,7 @@ chip's choices, within what follows from the block itself.
   them apart by address only.
 * Each has its own keep-out at its south-west corner for the sample-clock
   PLL, with its converter pins on the west edge beside it.
-* Each draws about 94.4 mW in the workload, about 189 mW for the pair.
+* Each draws about 94.5 mW in the workload, about 189 mW for the pair.
 * The drop figures hold only where the bumps fall on the points above. An
   instance that is mirrored, rotated or placed off the 50 um bump grid needs
   its own analysis.
@@ -256,9 +255,8 @@ Hand-off views
 ``make views`` writes every view into ``build/flow/views/``, or into
 ``views/`` under the folder that ``BUILD=build/NAME`` names. It depends on the
 GDS, and in an empty build folder it runs the whole flow from synthesis first.
-The views of run ``2026-12-22-clean-signoff`` were written by
-``make signoff``, which builds them first. None has yet come from a release
-run.
+The views of release 1.0 were written by ``make signoff`` in run
+``2026-12-23-release``, which builds them first.
 
 .. list-table::
    :header-rows: 1

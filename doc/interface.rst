@@ -183,8 +183,8 @@ in use.
 * The core clock stops low while the old source is closed, then restarts
   from the new source. The switch makes no high or low phase of the core
   clock shorter than 500 ps. The duty-cycle distortion of the mux cells
-  comes on top in every cycle, switch or not, and shortens the low phase
-  in mode A by about 10 ps at the slow corner (see the verification
+  comes on top in every cycle, switch or not, and shortens the high phase
+  in mode A by about 2.4 ps at the slow corner (see the verification
   document, section Rate-switch simulation).
 * Once the new source is in use, the weights of the new mode's skew bank are
   loaded and the window is flushed. Groups taken before ``SWITCH_DONE`` is

@@ -414,25 +414,32 @@ phase under 500 ps as a miss with its figure and exits with code 1.
 Logs go to ``build/switch_netlist/``, or to the folder that ``SWITCH_BUILD``
 names, with a folder for each corner.
 
-On the clock-tree database of the development run (``4_cts.odb``, placement
-estimates), the script ended with ``SWITCH NETLIST FAIL`` on the phase limit
-alone. All 24 switches passed their functional checks, with 380 outputs
-checked a run and output back after 34 to 51 cycles.
+On the routed database of the closing run (OR join and AO22 scan mux) and
+of the release run (NOR join and OAI22 scan mux), both with their extracted
+parasitics, the script ended with ``SWITCH NETLIST FAIL`` on the phase limit
+alone. All 24 switches passed their functional checks, and output came back
+after 34 to 51 cycles.
 
-======  =====================  ======================  ======================  ==================
-corner  shortest high, low ps  in mode A, high / low   in mode B, high / low   source to mux out
-======  =====================  ======================  ======================  ==================
-SS      510.2, 489.8           510.2 / 489.8           677.6 / 655.7           85.9 ps, 83.5 ps
-FF      502.6, 497.4           502.6 / 497.4           669.8 / 663.5           51.9 ps, 50.3 ps
-======  =====================  ======================  ======================  ==================
+==============  ======  ======================  ======================  ==================
+run             corner  in mode A, high / low   in mode B, high / low   source to mux out
+==============  ======  ======================  ======================  ==================
+closing         SS      510.2 / 489.8           677.7 / 655.6           85.9 ps, 82.6 ps
+closing         FF      502.7 / 497.3           669.8 / 663.5           52.0 ps, 50.0 ps
+release         SS      497.6 / 502.4           665.8 / 667.5           83.5 ps, 79.6 ps
+release         FF      498.7 / 501.3           666.6 / 666.7           48.6 ps, 46.1 ps
+==============  ======  ======================  ======================  ==================
 
 The phases were the same in the switch windows of both directions as in
-steady running, so the switch itself shortened nothing. The low phase in
-mode A is 10.2 ps short at SS and 2.6 ps short at FF, because the mux path
-falls about 10 ps slower than it rises at SS (the duty-cycle distortion of
-review finding R8), and it misses the 500 ps limit at both corners. The run
-took 7 min 47 s with two threads: about 50 s for the netlist and SDF, a
-minute for the Icarus build, and about 2 minutes a run.
+steady running, so the switch itself shortens nothing. What is left is the
+mux path's duty-cycle distortion (review finding R8). With the OR and the
+AO22 the path fell about 10 ps slower than it rose at SS, so the low phase in
+mode A was 10.2 ps short. With the NOR and the OAI22 it falls 2.4 ps faster
+than it rises, so the high phase is 2.4 ps short at SS and 1.3 ps at FF, and
+the limit is still missed at both corners (``signoff/pending``). Of the cell pairs we timed
+for the mux, none made rise and fall equal at every corner, and any
+difference shortens one phase. A run takes about 8 minutes with two threads: about 50
+s for the netlist and SDF, a minute for the Icarus build, and about 2
+minutes a run.
 
 Four-state reset simulation
 ---------------------------

@@ -141,3 +141,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-23-release``
+     - ``178aa5b`` (flow, constraints, RTL), scripts of ``e4812f3``, fresh clone, two make calls
+     - sign-off (SIGNOFF PASS), release 1.0
+     - 2
+     - 65,811 synthesised, 69,154 placed
+     - +21.3 / +344.6 / +326.6 (sign-off, extracted)
+     - 0
+     - +12.3 ps (func_a and func_b), +2.6 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080

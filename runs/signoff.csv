@@ -3,16 +3,16 @@ tsc,bench_latency_cycles,12
 tsc,bench_samples_per_cycle,4
 tsc,bench_steady_end_ns,10005.5
 tsc,bench_steady_start_ns,569.5
-tsc,cell_area_um2,8833.18
+tsc,cell_area_um2,8806.76
 tsc,core_area_um2,28147.1
 tsc,die_area_um2,29657.8
 tsc,excepted_endpoints,436
 tsc,exceptions,27
-tsc,hold_slack_ns,0.007336
+tsc,hold_slack_ns,0.0026
 tsc,max_delays_ns,2.3333
 tsc,period_ns,1
-tsc,power_mw,94.4658
-tsc,setup_slack_ns,0.000166
-tsc,synth_cells,65802
+tsc,power_mw,94.5374
+tsc,setup_slack_ns,0.021347
+tsc,synth_cells,65803
 tsc,timed_endpoints,35894
-tsc,wire_length_um,346426
+tsc,wire_length_um,349656

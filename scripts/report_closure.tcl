@@ -5,9 +5,11 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corners [list $corner [dict get {slow SS fast FF} $corner]]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(INPUT)
+# The port budgets count from the mean clock arrival at the port registers,
+# which the constraints compute as they are read, so the wires come first.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints
-read_spef $::env(SPEF)
 set mode $::env(SIGNOFF_MODE)
 set label "$mode [dict get {slow SS fast FF} $corner]"
 

@@ -14,91 +14,99 @@ values. A 32-bit AHB-Lite slave configures it. The block is one flat level,
 
 ![Routed tsc](doc/images/tsc_routed.png)
 
-The picture shows the routed design (run `2026-12-22-clean-signoff`): the SRAM
-row along the north edge, the keep-out of the sample-clock PLL at the
-south-west corner with the clock mux just above it, and the cells coloured
-by unit: the correction path in blue, the FFT and capture in orange, the
-averager in green, the spur search in light green, the estimator in teal, the
-loop filter in purple and the register file in red.
+The picture shows the routed design of the release run
+(`2026-12-23-release`): the SRAM row along the north edge, the keep-out of
+the sample-clock PLL at the south-west corner with the clock mux just above
+it, and the cells coloured by unit: the correction path in blue, the FFT and
+capture in orange, the averager in green, the spur search in light green,
+the estimator in teal, the loop filter in purple and the register file in
+red.
 
-**Status: not signed off.** The last sign-off pass is that of run
-`2026-12-22-clean-signoff` (the files of commit `caaf6a2`, `SIGNOFF PASS
-tsc: 28 passed`), which needed the ECO stage mended between attempts. The
-latest run, `2026-12-22-second-signoff` (the files of commit `2fa57dc`,
-resumed once at detailed routing), ended `SIGNOFF FAIL` on two checks,
-electrical and clocks, because its flow had taken the port buffers off
-`clk_a` and `clk_b`. Commit `d767f4e` puts them back, and with them the flow
-is that of the passing run plus a setup margin at global routing and a more
-robust ECO. One uninterrupted `make signoff` of the landed commit is the next
-step. The planned size is now derived by unit from the frozen RTL (about
-66,000 cells at synthesis, about 70,000 placed) and is met. The figures
-below come from the clean sign-off run unless a row names another.
+**Status: signed off, release 1.0.** Run `2026-12-23-release` built the
+design from an empty build folder with the flow, constraints and RTL of
+commit `178aa5b` and the scripts of `e4812f3`, in two make calls (the flow to
+global routing, then `make signoff` once the closing run had left its
+routing), and make exited 0 with `SIGNOFF PASS tsc: 28 passed`. The release bars
+(`signoff run signoff/tsc.toml --release`) on that build ended
+`SIGNOFF PASS tsc: 29 passed`, the record check included. The
+release commit is the one tagged `v1.0`, whose flow, constraints, RTL and
+sign-off configuration equal those of the run. The closing run
+`2026-12-23-closing-signoff` (commit `eb8cd21`, one uninterrupted
+`make signoff` in a fresh clone) passed sign-off too, with the earlier OR
+and AO22 mux and a trunk of default width. Every figure below comes from the release
+run unless a row names another.
 
-RTL freeze: the RTL is frozen at commit `ca551ed` (unchanged since
-`1871862`), with the outline of 217.944 x 136.080 um (run record
-`runs/2026-12-21-rtl-freeze.rst`).
+RTL freeze: the RTL was frozen at commit `ca551ed` with the outline of
+217.944 x 136.080 um (run record `runs/2026-12-21-rtl-freeze.rst`). Since
+then only the clock mux's join and core scan mux changed, to balance their
+rise and fall (design review R8); the outline stayed.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +10.0 ps at SS (extracted) | `2026-12-22-clean-signoff` |
-| core clock, mode B | 750 MHz at SS, 40 ps | setup +333.3 ps at SS | `2026-12-22-clean-signoff` |
-| scan shift | 100 MHz | setup +339.4 ps at SS | `2026-12-22-clean-signoff` |
-| hold at SS and FF | 8 ps uncertainty | mode A +8.6 ps, mode B +8.6 ps, shift +7.5 ps (all at FF) | `2026-12-22-clean-signoff` |
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +21.3 ps at SS (extracted) | `2026-12-23-release` |
+| core clock, mode B | 750 MHz at SS, 40 ps | setup +344.6 ps at SS | `2026-12-23-release` |
+| scan shift | 100 MHz | setup +326.6 ps at SS | `2026-12-23-release` |
+| hold at SS and FF | 8 ps uncertainty | mode A +12.3 ps, mode B +12.3 ps, shift +2.6 ps (all at FF) | `2026-12-23-release` |
 | latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
 | throughput | 4 samples a clock | 4.000 | bench `test=workload` |
-| core tree skew, each rate mode | at most 80 ps | 34.1 ps in mode A and in mode B at SS, 30.6 ps at FF | `make check-clock-tree`, `2026-12-22-clean-signoff` |
-| core tree insertion, each rate mode | at most 350 ps | 341.7 ps in mode A, 337.8 ps in mode B, at SS | `make check-clock-tree`, `2026-12-22-clean-signoff` |
-| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); netlist with SDF after the tree: low phase 489.8 ps at SS and 497.4 ps at FF in mode A (492.3 ps at SS routed, without the source clocks' port buffers, in `2026-12-22-second-signoff`), from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`) | `make switch-sim` at commit `8e7d01f`; `scripts/run_switch_netlist` on the development database after the tree |
-| rate switch: output back | within 64 cycles | at most 52 cycles with software polling `IRQ_STATUS` back to back, in the switch sequence of the interface specification | `make switch-sim` at commit `8e7d01f` |
-| SLVT share | at most 32% of cells | 1.9% (1,311 of 69,528 cells) | `make check-floorplan`, `2026-12-22-clean-signoff` |
-| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | `2026-12-22-clean-signoff` |
-| static IR drop | 3% per rail | VDD 1.43%, VSS 2.15%, from the bump points | `2026-12-22-clean-signoff` |
-| size | planned by unit: about 66,000 at synthesis, about 70,000 placed (specification, Planned size) | 65,810 at synthesis, 69,528 placed (69,693 in `2026-12-22-second-signoff`) with `TERMS` = 2 | `2026-12-22-size-by-unit`, `2026-12-22-clean-signoff` |
-| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | `make scan-flush`, `2026-12-22-clean-signoff` |
-| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | `2026-12-22-clean-signoff` |
+| core tree skew, each rate mode | at most 80 ps | 21.8 ps in mode A and in mode B at SS, 20.1 ps at FF | `make check-clock-tree`, `2026-12-23-release` |
+| core tree insertion, each rate mode | at most 350 ps | 328.8 ps in mode A, 324.7 ps in mode B, at SS | `make check-clock-tree`, `2026-12-23-release` |
+| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A, from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`; 489.8 ps low phase with the OR and AO22 of the closing run) | `make switch-sim`, `make signoff` in `2026-12-23-release` |
+| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist, with software polling `IRQ_STATUS` back to back | `make switch-sim`, `make signoff` in `2026-12-23-release` |
+| SLVT share | at most 32% of cells | 2.1% (1,430 of 69,154 cells) | `make check-floorplan`, `2026-12-23-release` |
+| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | `2026-12-23-release` |
+| static IR drop | 3% per rail | VDD 1.43%, VSS 2.17%, from the bump points | `2026-12-23-release` |
+| size | planned by unit: about 66,000 at synthesis, about 70,000 placed (specification, Planned size) | 65,811 at synthesis, 69,154 placed, with `TERMS` = 2 | `2026-12-22-size-by-unit`, `2026-12-23-release` |
+| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | `make scan-flush`, `2026-12-23-release` |
+| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | `2026-12-23-release` |
+
+Where each mode closed, by path class and interface, is in
+`doc/closure.rst`.
 
 ## What is closed and what is open
 
 Closed: the specification with the planned size by unit, the reference
-model, the full RTL and its freeze, the testbench (twelve runs, all passing
-on RTL, and on both netlists with the bench of commit `2fa57dc`, 97.1% of lines and 95.0% of branches, mutants
-caught at 29 of 30 and 18 of 20, the three left argued in the verification
-document), the converter's rate-switch sequence at the ports and its
-simulation in both directions, the four-state reset simulation, the scan
-flush, the core tree within both budgets in both rate modes, setup and hold
-in all three modes at every corner, static IR drop, the crossings,
-equivalence, routing, DRC and LVS, the hand-off views, the integration notes,
-and CI.
+model, the full RTL, the testbench (twelve runs, all passing on RTL and on
+both netlists in the release run, 97.1% of lines and 95.0% of branches,
+mutants caught at 29 of 30 and 18 of 20, the three left argued in the
+verification document), the converter's rate-switch sequence at the ports
+and its simulation in both directions, the four-state reset simulation, the
+scan flush, the core tree within both budgets in both rate modes, setup and
+hold in all three modes at every corner, static IR drop, the crossings,
+equivalence, routing, DRC and LVS, one uninterrupted `make signoff` of a
+landed commit at `SIGNOFF PASS` (the closing run), the hand-off views, the
+integration notes and CI.
 
 Open:
 
-- One uninterrupted `make signoff` of a landed commit at `SIGNOFF PASS`. The
-  clean run needed its ECO mended, and the second run stopped once on a
-  fault of its own routing script and then failed sign-off on the port
-  buffers it had removed (run record `runs/2026-12-22-second-signoff.rst`).
-  The ECO's retry paths are written but have not been exercised by a run.
-- The core clock's low phase in mode A is about 10 ps short of 500 ps at
-  the mux output at SS (489.8 ps in the netlist simulation), from the rise
-  and fall imbalance of the mux path and the trunk (`signoff/pending`). The
-  stage-by-stage figures are in the second run's record; the trunk's long
-  wire and the mux cells are the next places to balance.
-- The core tree's insertion was 341.7 ps in the last passing run, 8 ps under
-  its 350 ps budget, and func_a's setup slack +8 to +10 ps. No cut has
-  landed: the one with a plain cause, the source clocks' port buffers, is
-  required by sign-off.
+- The core clock's high phase in mode A is 2.4 ps short of 500 ps at the mux
+  output at SS (497.6 ps in the netlist simulation, 498.7 ps at FF), from
+  the rise and fall imbalance of the mux path (`signoff/pending`). The NOR
+  join and the OAI22 scan mux cut it from 10.2 ps with the OR and the AO22,
+  but no cell pair that we timed balances rise and fall at every corner.
+- In the closing run the netlist switch simulation did not run: `make
+  signoff` gave it a relative build folder it could not use, and took the
+  crash as its listed miss. Both faults are mended (commit `e4812f3`), and
+  the release run ran it through. The closing run's figure was taken by hand.
+- Setup in mode A is +21.3 ps at SS in the release run but was +0.2 ps in
+  the closing run, from placement alone: the margin after routing varies by
+  about 20 ps from run to run. Hold in shift is +2.6 ps at FF on an AHB
+  output.
+- The ECO's retry paths (a fresh session after DRT-1231, a full reroute)
+  are written but no run has needed them.
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
-- CI passed in 28.8 minutes at commit `605ad8c` while a routing run shared
-  the machine (bench beside synthesis 6 minutes, global placement 15, the
-  last checks side by side 5), over the 20-minute aim. Global placement is
-  most of what is left, and an unloaded timing has not been taken.
 - The antenna check finds nothing because the kit's technology file has no
   antenna rules; the SRAM timing and power figures rest on typical-only
   fakeram views and are estimates.
 - Sign-off's drc check runs the deck on a sample of the die's windows, as
-  the command does by default.
-- The release (hand-off views from a release commit, `signoff run --release`
-  and the tag) waits for the closing run.
+  the command does by default. Its routing check holds the trunk's
+  non-default-rule wires to the LEF's spacing, not to the rule's.
+- CI passed in 28.8 minutes at commit `605ad8c` on a loaded machine, over
+  its 20-minute aim. Global placement's timing-driven passes take 14 of its
+  15 minutes; a CI flow without them passed in 16.0 minutes on a branch and
+  lands after the release, since it edits a flow script
+  (its run record lands with it).
 
 ## Using the repository
 
@@ -135,7 +143,23 @@ Other targets:
 | `make switch-sim` | the rate-switch simulation |
 | `make switch-netlist` | the rate-switch simulation on the final netlist with SDF delays at SS and FF |
 | `make reset-sim` | the four-state reset simulation |
+| `make closure-report` | the worst setup and hold of each path class in each mode at SS and FF |
 | `make picture` | the layout picture above |
+
+Hand-off views of release 1.0, written by `make views` (which `make signoff`
+runs first) into `build/flow/views/` from the tagged commit:
+
+| view | file | written by |
+|---|---|---|
+| layout | `6_final.gds` | ORFS `do-gds` from the flow's DEF |
+| abstract | `tsc.lef` | `flow/views.tcl` |
+| timing models at SS, TT and FF | `tsc_slow.lib`, `tsc_typical.lib`, `tsc_fast.lib` | `flow/views.tcl`, one session a corner |
+| netlist | `6_final.v` | `flow/final.tcl` |
+| parasitics | `6_final.spef` | `flow/final.tcl` |
+| constraints of each mode | `tsc_func_a.sdc`, `tsc_func_b.sdc`, `tsc_shift.sdc` | `flow/mode_sdc.tcl` |
+
+The integration notes say what each view holds and leaves out. The views
+are build results and are not committed.
 
 `BUILD=build/NAME` puts a run in a folder of its own. Build results go to
 `build/`, which is not committed.
@@ -147,4 +171,5 @@ Other targets:
 - `doc/design_review.rst`: the findings of the plan reviews and their covers
 - `doc/integration.rst`: clocks, switch sequence, resets, scan hook-up, port budgets, supply and hand-off views for the chip
 - `doc/verification.rst`: the testbench and the project's own simulations
+- `doc/closure.rst`: where each mode closed, by path class and interface
 - `runs/`: the table of runs and a record of each run that decided something
