@@ -262,17 +262,19 @@ signoff: views
 
 # CI: the bench runs beside synthesis, which takes one core, and the checks
 # of the three modes, early sign-off and the floorplan check run side by side
-# on the stitched placement, at thread counts that fit 15 cores.
+# on the stitched placement, at thread counts that fit 15 cores. Its flow
+# has a folder of its own and places without the timing-driven passes.
 CI_LOGS := build/ci
+CI_BUILD := build/ci_flow
 ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) bench THREADS=6 > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
 	status=0; \
-	$(MAKE) $(BUILD)/3_scan.odb || status=1; \
+	PLACE_TIMING_DRIVEN=0 $(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/3_scan.odb || status=1; \
 	wait $$bench || status=1; \
 	cat $(CI_LOGS)/bench.log; \
 	exit $$status
-	$(MAKE) -j 5 --output-sync=target ci-flow ci-early ci-floorplan
+	$(MAKE) -j 5 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan
 
 ci-early:
 	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb THREADS=6

@@ -9,7 +9,13 @@ set_dont_touch [get_cells -hierarchical *u_clock_mux/*]
 # The channels and the strip below the SRAMs hold the background engine, and
 # the rest of the core holds the correction filter at about 40% density, so
 # the target is a little above that.
-global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+# CI places without the timing-driven passes, which take 14 of the stage's
+# 15 minutes and only resize and buffer; its checks don't judge slack.
+set modes {-routability_driven}
+if {![info exists ::env(PLACE_TIMING_DRIVEN)] || $::env(PLACE_TIMING_DRIVEN)} {
+  lappend modes -timing_driven
+}
+global_placement {*}$modes -density 0.55 -pad_left 1 -pad_right 1
 
 # new buffers and resized cells need their supply pins connected
 global_connect
