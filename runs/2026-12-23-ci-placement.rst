@@ -42,7 +42,12 @@ mode checks, early sign-off, floorplan      5.1 min    5.0 min
 total                                       28.8 min   16.0 min
 ==========================================  =========  =========
 
+On the landed commit ``96a4b59`` a clean clone with an empty HOME passed
+in 861 s (14.4 minutes) on an idle machine: bench beside synthesis 5.9
+minutes, the floorplan stages 1.5, global placement 1.0, scan stitching
+1.4 and the last checks 4.6.
+
 Every check that CI ran before ran again and passed. The floorplan check
 now counts 16 SLVT cells of 65,071 (0.0%), since without the repair no cell
 is swapped, where the timing-driven placement gave about 1%. That share is
-judged at sign-off on the routed design. No unloaded timing was taken.
+judged at sign-off on the routed design.

@@ -102,11 +102,10 @@ Open:
 - Sign-off's drc check runs the deck on a sample of the die's windows, as
   the command does by default. Its routing check holds the trunk's
   non-default-rule wires to the LEF's spacing, not to the rule's.
-- CI passed in 28.8 minutes at commit `605ad8c` on a loaded machine, over
-  its 20-minute aim. Global placement's timing-driven passes take 14 of its
-  15 minutes; a CI flow without them passed in 16.0 minutes on a branch and
-  lands after the release, since it edits a flow script
-  (its run record lands with it).
+- Release 1.0 (the tag `v1.0`) still has the CI of 28.8 minutes. CI now
+  places without the timing-driven passes (commit `96a4b59`, after the
+  tag, since it edits a flow script) and passed in 14.4 minutes on an idle
+  machine (`runs/2026-12-23-ci-placement.rst`).
 
 ## Using the repository
 
@@ -121,11 +120,12 @@ Test command (what CI runs):
     make ci
 
 It runs `signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants`
-beside synthesis, the flow through global placement and scan stitching, and
-then side by side the constraint, macro and supply checks of each mode,
-`signoff run --early` on the globally placed database and the project's
-floorplan check. A clean clone with an empty HOME passed it in 28.8 minutes
-at commit `605ad8c`, with a routing run on the same machine.
+beside synthesis, the flow through global placement and scan stitching in
+`build/ci_flow` (placed without the timing-driven passes, which only resize
+and buffer for slack), and then side by side the constraint, macro and
+supply checks of each mode, `signoff run --early` on the stitched database
+and the project's floorplan check. A clean clone with an empty HOME passed
+it in 14.4 minutes at commit `96a4b59` on an idle machine.
 
 Other targets:
 
