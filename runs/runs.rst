@@ -152,3 +152,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-23-uninterrupted-signoff``
+     - ``1956cdf``, from a fresh clone, one uninterrupted ``make signoff``
+     - sign-off (SIGNOFF PASS, every own script run; equal to the release run byte for byte)
+     - 2
+     - 65,811 synthesised, 69,154 placed
+     - +21.3 / +344.6 / +326.6 (sign-off, extracted)
+     - 0
+     - +12.3 ps (func_a and func_b), +2.6 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080

@@ -22,19 +22,20 @@ capture in orange, the averager in green, the spur search in light green,
 the estimator in teal, the loop filter in purple and the register file in
 red.
 
-**Status: signed off, release 1.0.** Run `2026-12-23-release` built the
-design from an empty build folder with the flow, constraints and RTL of
-commit `178aa5b` and the scripts of `e4812f3`, in two make calls (the flow to
-global routing, then `make signoff` once the closing run had left its
-routing), and make exited 0 with `SIGNOFF PASS tsc: 28 passed`. The release bars
-(`signoff run signoff/tsc.toml --release`) on that build ended
-`SIGNOFF PASS tsc: 29 passed`, the record check included. The
-release commit is the one tagged `v1.0`, whose flow, constraints, RTL and
-sign-off configuration equal those of the run. The closing run
-`2026-12-23-closing-signoff` (commit `eb8cd21`, one uninterrupted
-`make signoff` in a fresh clone) passed sign-off too, with the earlier OR
-and AO22 mux and a trunk of default width. Every figure below comes from the release
-run unless a row names another.
+**Status: signed off, release 1.0.** Run `2026-12-23-uninterrupted-signoff`
+ran `make signoff SIGNOFF_ARGS=--record` once, in a fresh clone of commit
+`1956cdf` with an empty build folder, with every project script inside it,
+and make exited 0 with `SIGNOFF PASS tsc: 28 passed`. Its flow, constraints
+and RTL equal those of the release run `2026-12-23-release` (commit
+`178aa5b`, scripts of `e4812f3`, two make calls), and it repeated that run
+to the byte: the same routed and final databases and the same figures. The
+release bars (`signoff run signoff/tsc.toml --release`) on the release
+run's build ended `SIGNOFF PASS tsc: 29 passed`, the record check included.
+The release commit is the one tagged `v1.0`, whose flow, constraints, RTL
+and sign-off configuration equal those of both runs. The closing run
+`2026-12-23-closing-signoff` (commit `eb8cd21`) passed sign-off too, with
+the earlier OR and AO22 mux and a trunk of default width. Every figure below
+comes from the release run and its repeat unless a row names another.
 
 RTL freeze: the RTL was frozen at commit `ca551ed` with the outline of
 217.944 x 136.080 um (run record `runs/2026-12-21-rtl-freeze.rst`). Since
@@ -43,22 +44,22 @@ rise and fall (design review R8); the outline stayed.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +21.3 ps at SS (extracted) | `2026-12-23-release` |
-| core clock, mode B | 750 MHz at SS, 40 ps | setup +344.6 ps at SS | `2026-12-23-release` |
-| scan shift | 100 MHz | setup +326.6 ps at SS | `2026-12-23-release` |
-| hold at SS and FF | 8 ps uncertainty | mode A +12.3 ps, mode B +12.3 ps, shift +2.6 ps (all at FF) | `2026-12-23-release` |
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +21.3 ps at SS (extracted) | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| core clock, mode B | 750 MHz at SS, 40 ps | setup +344.6 ps at SS | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| scan shift | 100 MHz | setup +326.6 ps at SS | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| hold at SS and FF | 8 ps uncertainty | mode A +12.3 ps, mode B +12.3 ps, shift +2.6 ps (all at FF) | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
 | latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes | bench `test=workload`, `test=func_b` |
 | throughput | 4 samples a clock | 4.000 | bench `test=workload` |
-| core tree skew, each rate mode | at most 80 ps | 21.8 ps in mode A and in mode B at SS, 20.1 ps at FF | `make check-clock-tree`, `2026-12-23-release` |
-| core tree insertion, each rate mode | at most 350 ps | 328.8 ps in mode A, 324.7 ps in mode B, at SS | `make check-clock-tree`, `2026-12-23-release` |
-| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A, from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`; 489.8 ps low phase with the OR and AO22 of the closing run) | `make switch-sim`, `make signoff` in `2026-12-23-release` |
-| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist, with software polling `IRQ_STATUS` back to back | `make switch-sim`, `make signoff` in `2026-12-23-release` |
-| SLVT share | at most 32% of cells | 2.1% (1,430 of 69,154 cells) | `make check-floorplan`, `2026-12-23-release` |
-| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | `2026-12-23-release` |
-| static IR drop | 3% per rail | VDD 1.43%, VSS 2.17%, from the bump points | `2026-12-23-release` |
-| size | planned by unit: about 66,000 at synthesis, about 70,000 placed (specification, Planned size) | 65,811 at synthesis, 69,154 placed, with `TERMS` = 2 | `2026-12-22-size-by-unit`, `2026-12-23-release` |
-| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | `make scan-flush`, `2026-12-23-release` |
-| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | `2026-12-23-release` |
+| core tree skew, each rate mode | at most 80 ps | 21.8 ps in mode A and in mode B at SS, 20.1 ps at FF | `make check-clock-tree`, `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| core tree insertion, each rate mode | at most 350 ps | 328.8 ps in mode A, 324.7 ps in mode B, at SS | `make check-clock-tree`, `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| rate switch: shortest core clock phase | at least 500 ps | RTL: 500.0 ps (a whole `clk_a` half period); routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A, from the mux path's duty-cycle distortion, which the switch does not add to (open, in `signoff/pending`; 489.8 ps low phase with the OR and AO22 of the closing run) | `make switch-sim`, `make signoff` in `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist, with software polling `IRQ_STATUS` back to back | `make switch-sim`, `make signoff` in `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| SLVT share | at most 32% of cells | 2.1% (1,430 of 69,154 cells) | `make check-floorplan`, `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| static IR drop | 3% per rail | VDD 1.43%, VSS 2.17%, from the bump points | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| size | planned by unit: about 66,000 at synthesis, about 70,000 placed (specification, Planned size) | 65,811 at synthesis, 69,154 placed, with `TERMS` = 2 | `2026-12-22-size-by-unit`, `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | `make scan-flush`, `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
+| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | `2026-12-23-release`, `2026-12-23-uninterrupted-signoff` |
 
 Where each mode closed, by path class and interface, is in
 `doc/closure.rst`.
@@ -74,8 +75,9 @@ and its simulation in both directions, the four-state reset simulation, the
 scan flush, the core tree within both budgets in both rate modes, setup and
 hold in all three modes at every corner, static IR drop, the crossings,
 equivalence, routing, DRC and LVS, one uninterrupted `make signoff` of a
-landed commit at `SIGNOFF PASS` (the closing run), the hand-off views, the
-integration notes and CI.
+landed commit at `SIGNOFF PASS` with every project script run inside it
+(`2026-12-23-uninterrupted-signoff`), the hand-off views, the integration
+notes and CI.
 
 Open:
 
@@ -84,16 +86,12 @@ Open:
   the rise and fall imbalance of the mux path (`signoff/pending`). The NOR
   join and the OAI22 scan mux cut it from 10.2 ps with the OR and the AO22,
   but no cell pair that we timed balances rise and fall at every corner.
-- In the closing run the netlist switch simulation did not run: `make
-  signoff` gave it a relative build folder it could not use, and took the
-  crash as its listed miss. Both faults are mended (commit `e4812f3`), and
-  the release run ran it through. The closing run's figure was taken by hand.
-- Setup in mode A is +21.3 ps at SS in the release run but was +0.2 ps in
-  the closing run, from placement alone: the margin after routing varies by
-  about 20 ps from run to run. Hold in shift is +2.6 ps at FF on an AHB
-  output.
-- The ECO's retry paths (a fresh session after DRT-1231, a full reroute)
-  are written but no run has needed them.
+- Setup in mode A is +21.3 ps at SS in the release run and its repeat but
+  was +0.2 ps in the closing run, whose mux cells and trunk wire differed:
+  a change of inputs moves the margin by about 20 ps through placement. Hold
+  in shift is +2.6 ps at FF on an AHB output.
+- No sign-off run has needed the ECO's repair or its retry paths (a fresh
+  session after DRT-1231, a full reroute).
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
 - The antenna check finds nothing because the kit's technology file has no
