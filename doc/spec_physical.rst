@@ -306,8 +306,18 @@ off. The round (``flow/eco.tcl``) applies the swaps through the database,
 then repairs what is left of setup and true hold misses, legalizes the new
 cells around locked ones, and routes again the nets of every cell that was
 added, resized or moved, and any net that lost its wires. When the router
-stops on a pin without an access point (DRT-1231), that pin's net loses its
-wires too and the router runs again.
+stops on a pin without an access point (DRT-1231), the session writes that
+pin's net to the round's unroute list and exits with code 3, and the round
+(``flow/eco_round.sh``) starts again from its input in a fresh session, with
+the listed nets' wires taken off before the repair. The fourth and last
+attempt routes every net again from the global routes; a round whose router
+stops in all four attempts fails the build. A round also fails on a net left
+without wires or a marker left by the router.
+
+``tests/eco/run_eco_retry`` runs one such round on a routed database with a
+router that stops with DRT-1231 in the first attempts
+(``tests/eco/stub_router.tcl``) and the kit's router after them, and checks
+the unroute list, the nets taken off up front and the full reroute.
 
 ``make views`` writes the hand-off views from the final database: the GDS
 (merged by the ORFS ``do-gds`` step from our DEF), an abstract LEF, Liberty

@@ -38,7 +38,7 @@ the earlier OR and AO22 mux and a trunk of default width. Every figure below
 comes from the release run and its repeat unless a row names another.
 
 RTL freeze: the RTL was frozen at commit `ca551ed` with the outline of
-217.944 x 136.080 um (run record `runs/2026-12-21-rtl-freeze.rst`). Since
+217.944 x 136.080 um (run record `2026-12-21-rtl-freeze`). Since
 then only the clock mux's join and core scan mux changed, to balance their
 rise and fall (design review R8); the outline stayed.
 
@@ -90,8 +90,11 @@ Open:
   was +0.2 ps in the closing run, whose mux cells and trunk wire differed:
   a change of inputs moves the margin by about 20 ps through placement. Hold
   in shift is +2.6 ps at FF on an AHB output.
-- No sign-off run has needed the ECO's repair or its retry paths (a fresh
-  session after DRT-1231, a full reroute).
+- No sign-off run has needed the ECO's repair or its retry paths. The
+  retry after DRT-1231 and the full reroute ran in their own test
+  (`tests/eco/run_eco_retry`, run record `2026-12-23-eco-retry`) with a
+  router that stops on purpose; the retry's incremental routing was started
+  there but not run to its end.
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
 - The antenna check finds nothing because the kit's technology file has no
@@ -103,7 +106,7 @@ Open:
 - Release 1.0 (the tag `v1.0`) still has the CI of 28.8 minutes. CI now
   places without the timing-driven passes (commit `96a4b59`, after the
   tag, since it edits a flow script) and passed in 14.4 minutes on an idle
-  machine (`runs/2026-12-23-ci-placement.rst`).
+  machine (run record `2026-12-23-ci-placement`).
 
 ## Using the repository
 
