@@ -24,8 +24,9 @@ red.
 
 **Status: signed off, release 1.0.** Run `2026-12-23-uninterrupted-signoff`
 ran `make signoff SIGNOFF_ARGS=--record` once, in a fresh clone of commit
-`1956cdf` with an empty build folder, with every project script inside it,
-and make exited 0 with `SIGNOFF PASS tsc: 28 passed`. Its flow, constraints
+`1956cdf` with an empty build folder, with every project script inside it
+(the netlist switch simulation missed only the phase limit that stays
+open), and make exited 0 with `SIGNOFF PASS tsc: 28 passed`. Its flow, constraints
 and RTL equal those of the release run `2026-12-23-release` (commit
 `178aa5b`, scripts of `e4812f3`, two make calls), and it repeated that run
 to the byte: the same routed and final databases and the same figures. The
