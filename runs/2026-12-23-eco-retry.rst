@@ -58,13 +58,19 @@ must, and so did the test:
 One stop, then the kit's router
 -------------------------------
 
-``THREADS=6 tests/eco/run_eco_retry ... 1``: the first attempt stopped and
-listed ``net5421``; the second took that net and the cut net off and ran
-the kit's router. That router walks the whole die in every iteration even
-for two nets: the first took 24 minutes (19 violations), and the second
-was stopped at 20% after 5 minutes, before the sign-off run began
-detailed routing, since two routers do not fit in the machine's memory. So
-the incremental retry's routing is shown to start but was not run to its
-end here. The routing path of a round without a stop was run to its end on
-the database of ``2026-12-22-second-signoff`` (one hold buffer, 0
-violations in 37 minutes, see that record).
+``THREADS=14 tests/eco/run_eco_retry ... 1``, alone on the machine, from
+12:10 to 12:46: the first attempt stopped and listed ``net5421``, and the
+second took that net and the cut net off and routed them with the kit's
+router, which walks the whole die in each iteration even for two nets. It
+went 19, 12, 13 and 0 violations in 23 minutes (peak 29.5 GB), and the
+round passed its open-net and marker checks:
+
+.. code-block:: text
+
+   eco: net5421 routed again
+   eco: 2 nets routed again
+   run_eco_retry: PASS: 1 stops, 1 nets listed, routed in attempt 2
+
+A first try of this case, on 6 threads beside the sign-off run's placement,
+was stopped in the router's second iteration before that run began
+detailed routing, since two routers do not fit in the machine's memory.

@@ -94,8 +94,8 @@ Open:
 - No sign-off run has needed the ECO's repair or its retry paths. The
   retry after DRT-1231 and the full reroute ran in their own test
   (`tests/eco/run_eco_retry`, run record `2026-12-23-eco-retry`) with a
-  router that stops on purpose; the retry's incremental routing was started
-  there but not run to its end.
+  router that stops on purpose, and passed there: one stop then incremental
+  routing, three stops then the full reroute.
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
 - The antenna check finds nothing because the kit's technology file has no
