@@ -16,8 +16,8 @@ fourth.
 
 All three runs read the routed database of the release run
 (``build/flow/5_2_route.odb`` of ``2026-12-23-release``), with the scripts
-of commit ``1956cdf`` (unchanged since) and this test, on 6 or 7 threads beside the
-uninterrupted sign-off run.
+of commit ``1956cdf`` (unchanged since) and this test. Each names its
+thread count below.
 
 Three stops, then the full reroute
 ----------------------------------
