@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan ci-eco check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 # A stage that fails leaves no output behind that a later make would take as built.
@@ -32,26 +32,32 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/scan_rules.tcl
 SDC := constraints/tsc.sdc
 stamp = flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-# synthesis with ORFS
+# synthesis with ORFS, in an ORFS work folder of each build folder
 RTL_FILES := $(shell python3 flow/rtl_files.py)
-ORFS_WORK := $(BUILD)/orfs
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tsc/base
+orfs_results = $(1)/orfs/results/asap7/tsc/base
+
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) 'SYNTH_SLANG_ARGS=--threads $(THREADS)' \
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(1)/orfs NUM_CORES=$(THREADS) 'SYNTH_SLANG_ARGS=--threads $(THREADS)' \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/rtl_files.py FORCE
-	@$(stamp)
+# $(call synthesis,BUILD,RTL_FILES,MORE_ORFS_SETTINGS)
+define synthesis
+$(1)/stamps/synth: $(2) flow/config.mk flow/rtl_files.py FORCE
+	@$$(stamp)
 
-$(BUILD)/1_synth.v: $(STAMPS)/synth
-	@mkdir -p $(LOGS)
-	rm -rf $(ORFS_WORK)
-	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(LOGS)/1_synth.log 2>&1 || (tail -30 $(LOGS)/1_synth.log; exit 1)
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	@awk '/design hierarchy/ {found = 1} found && $$NF == "tsc" {print "synth: " $$1 " cells, " $$2 " um2 with SRAMs"; exit}' \
-	  $(ORFS_WORK)/reports/asap7/tsc/base/synth_stat.txt | tee $(LOGS)/1_synth_cells.txt
+$(1)/1_synth.v: $(1)/stamps/synth
+	@mkdir -p $(1)/logs
+	rm -rf $(1)/orfs
+	$$(call orfs,$(1)) $(3) $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v > $(1)/logs/1_synth.log 2>&1 \
+	  || (tail -30 $(1)/logs/1_synth.log; exit 1)
+	cp $(call orfs_results,$(1))/1_2_yosys.v $$@
+	@awk '/design hierarchy/ {found = 1} found && $$$$NF == "tsc" {print "synth: " $$$$1 " cells, " $$$$2 " um2 with SRAMs"; exit}' \
+	  $(1)/orfs/reports/asap7/tsc/base/synth_stat.txt | tee $(1)/logs/1_synth_cells.txt
+endef
+
+$(eval $(call synthesis,$(BUILD),$(RTL_FILES)))
 
 # floorplan to placement, one openroad session a stage
 $(STAMPS)/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v FORCE
@@ -119,36 +125,98 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 
 # final database, netlist and parasitics; the DEF goes where the ORFS
 # GDS merge looks for it
-$(STAMPS)/final: flow/final.tcl $(LATE) $(BUILD)/5_3_eco.odb FORCE
-	@$(stamp)
+# $(call finish,BUILD,INPUT)
+define finish
+$(1)/stamps/final: flow/final.tcl $$(LATE) $(2) FORCE
+	@$$(stamp)
 
-$(BUILD)/6_final.odb: $(STAMPS)/final
-	@mkdir -p $(ORFS_RESULTS)
-	INPUT=$(BUILD)/5_3_eco.odb OUTPUT=$@ DEF=$(ORFS_RESULTS)/6_final.def \
-	  $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+$(1)/6_final.odb: $(1)/stamps/final
+	@mkdir -p $(call orfs_results,$(1))
+	INPUT=$(2) OUTPUT=$$@ DEF=$(call orfs_results,$(1))/6_final.def \
+	  $$(OPENROAD) flow/final.tcl > $(1)/logs/final.log 2>&1 || (tail -20 $(1)/logs/final.log; exit 1)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	@mkdir -p $(ORFS_WORK)/logs/asap7/tsc/base
-	$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+$(1)/6_final.gds: $(1)/6_final.odb
+	@mkdir -p $(1)/orfs/logs/asap7/tsc/base
+	$$(call orfs,$(1)) do-gds > $(1)/logs/gds.log 2>&1 || (tail -20 $(1)/logs/gds.log; exit 1)
+	cp $(call orfs_results,$(1))/6_final.gds $$@
+endef
+
+$(eval $(call finish,$(BUILD),$(BUILD)/5_3_eco.odb))
 
 route: $(BUILD)/6_final.gds
 
 # hand-off views: abstract LEF, Liberty at each corner in a session of its
 # own, netlist, SPEF, and the SDC of each mode
-VIEWS := $(BUILD)/views
+# $(call write_views,BUILD)
+define write_views
+@mkdir -p $(1)/views
+for corner in slow typical fast; do \
+  INPUT=$(1)/6_final.odb SPEF=$(1)/6_final.spef VIEW_DIR=$(1)/views VIEW_CORNER=$$corner \
+    $(OPENROAD) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || (tail -20 $(1)/logs/views_$$corner.log; exit 1); \
+done
+for mode in $(MODES); do \
+  INPUT=$(1)/6_final.odb VIEW_DIR=$(1)/views SIGNOFF_MODE=$$mode $(OPENROAD) flow/mode_sdc.tcl > $(1)/logs/sdc_$$mode.log 2>&1 \
+    || (tail -20 $(1)/logs/sdc_$$mode.log; exit 1); \
+done
+cp $(1)/6_final.gds $(1)/6_final.v $(1)/6_final.spef $(1)/views/
+ls $(1)/views
+endef
+
 views: $(BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
-	  INPUT=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner \
-	    $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || (tail -20 $(LOGS)/views_$$corner.log; exit 1); \
+	$(call write_views,$(BUILD))
+
+# ECO of release 1.1 on the released database, in a folder of its own. The
+# RTL patches apply to a copy, whose synthesis is what equivalence compares
+# the ECO's netlist with.
+ECO_BUILD ?= build/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_SCRIPT := eco/run_eco.sh
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
+
+.PHONY: eco eco-views
+eco: eco-views
+
+# patched RTL and bench, with the cell models of the bench
+$(ECO_STAMPS)/rtl: $(wildcard rtl/* tb/*.sv tb/models/*) $(ECO_PATCHES) FORCE
+	@$(stamp)
+
+# The patches name their files rtl/... and tb/..., so they apply in the ECO
+# folder. A patch that fails takes the copy with it, since make keeps a
+# directory that its recipe left behind.
+$(ECO_BUILD)/rtl: $(ECO_STAMPS)/rtl
+	rm -rf $@ $(ECO_BUILD)/tb
+	cp -r rtl tb $(ECO_BUILD)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "patch: $$patch"; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_BUILD) -i $$patch \
+	    || { rm -rf $@ $(ECO_BUILD)/tb; exit 1; }; \
 	done
-	for mode in $(MODES); do \
-	  INPUT=$(BUILD)/6_final.odb VIEW_DIR=$(VIEWS) SIGNOFF_MODE=$$mode $(OPENROAD) flow/mode_sdc.tcl > $(LOGS)/sdc_$$mode.log 2>&1 \
-	    || (tail -20 $(LOGS)/sdc_$$mode.log; exit 1); \
-	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/
-	ls $(VIEWS)
+
+$(ECO_RTL_FILES): $(ECO_BUILD)/rtl ;
+
+$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl
+	sed -e 's|"rtl/|"$(ECO_BUILD)/rtl/|' -e 's|"tb/|"$(ECO_BUILD)/tb/|' design.json > $@
+
+$(eval $(call synthesis,$(ECO_BUILD),$(ECO_RTL_FILES),'VERILOG_FILES=$(ECO_RTL_FILES)'))
+
+# cell changes, legalisation and incremental routing on the released database
+$(ECO_STAMPS)/eco: $(ECO_SCRIPT) eco/mux_eco.tcl eco/mux_cells.tcl $(LATE) $(BUILD)/6_final.odb FORCE
+	@$(stamp)
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/eco
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	OPENROAD='$(OPENROAD)' LOGS=$(ECO_LOGS) REPORT_DIR=$(ECO_BUILD)/reports $(ECO_SCRIPT) $(BUILD)/6_final.odb $@
+
+$(eval $(call finish,$(ECO_BUILD),$(ECO_BUILD)/5_eco.odb))
+
+# The GDS merge runs in the ORFS folder of the ECO's synthesis, which that
+# synthesis empties first.
+$(ECO_BUILD)/6_final.odb: | $(ECO_BUILD)/1_synth.v
+
+eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.json
+	$(call write_views,$(ECO_BUILD))
 
 # placed timing in every mode
 timing: $(BUILD)/3_placed.odb
@@ -219,6 +287,17 @@ reset-sim:
 scan-flush: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/run_scan_flush --db $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
 
+# the same on the ECO, whose scan chains are those of the release
+.PHONY: eco-scan-flush eco-reset-sim eco-switch-sim
+eco-scan-flush: $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/run_scan_flush --db $(ECO_BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+
+eco-reset-sim: $(ECO_BUILD)/design.json
+	RESET_BUILD=$(ECO_BUILD)/reset $(PYTHON) scripts/run_reset_sim --design $(ECO_BUILD)/design.json
+
+eco-switch-sim: $(ECO_BUILD)/design.json
+	SWITCH_BUILD=$(ECO_BUILD)/switch $(PYTHON) scripts/run_switch_sim --design $(ECO_BUILD)/design.json
+
 picture: $(BUILD)/6_final.odb
 	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_routed.png
 
@@ -239,26 +318,41 @@ closure-report: $(BUILD)/6_final.odb
 	done; done; \
 	exit $$status
 
-# Sign-off: the flow to GDS and the hand-off views, the signoff command, and
-# the project's own scripts. Every part runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
-# The netlist switch simulation exits with 3 when it missed only the phase
-# limit. That miss stands in signoff/pending as switch_netlist and leaves the
-# status alone, as a pending row does for the sign-off command; any other
-# failure fails the target.
-SIGNOFF_ARGS ?=
-signoff: views
+# Sign-off: release 1.0 and the ECO of release 1.1, each with the flow to GDS
+# and the hand-off views, the signoff command, and the project's own scripts.
+# Every part runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record adds the runs to runs/signoff.csv.
+.PHONY: signoff-v1 signoff-eco
+signoff:
 	status=0; \
-	listed() { grep -q "^$$1 " signoff/pending 2> /dev/null && echo "$$1: failed, listed in signoff/pending"; }; \
-	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) scan-flush || status=1; \
-	$(MAKE) reset-sim || status=1; \
-	$(MAKE) switch-sim || status=1; \
-	netlist=0; SWITCH_BUILD=$(BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist --db $(BUILD)/6_final.odb || netlist=$$?; \
-	case $$netlist in 0) ;; 3) listed switch_netlist || status=1 ;; *) status=1 ;; esac; \
-	$(MAKE) check-clock-tree || status=1; \
-	$(MAKE) check-floorplan DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) signoff-v1 || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
+
+# The own scripts are called through a variable, so that make -n lists them
+# and does not run them.
+# The netlist switch simulation exits with 3 when it missed only the phase
+# limit. Such a miss leaves the status alone if signoff/pending lists it under
+# the release's own key, as a pending row does for the sign-off command; any
+# other failure fails the target.
+# $(call release_signoff,TARGET,VIEWS,CONFIGURATION,BUILD,SIMULATIONS,PENDING_KEY)
+submake = $(MAKE)
+SIGNOFF_ARGS ?=
+define release_signoff
+$(1): $(2)
+	status=0; \
+	listed() { grep -q "^$$$$1 " signoff/pending 2> /dev/null && echo "$$$$1: failed, listed in signoff/pending"; }; \
+	signoff run $(3) -j $$(THREADS) $$(SIGNOFF_ARGS) || status=1; \
+	for goal in $(5); do $$(submake) $$$$goal || status=1; done; \
+	netlist=0; SWITCH_BUILD=$(4)/switch_netlist $$(PYTHON) scripts/run_switch_netlist --db $(4)/6_final.odb || netlist=$$$$?; \
+	case $$$$netlist in 0) ;; 3) listed $(6) || status=1 ;; *) status=1 ;; esac; \
+	$$(submake) check-clock-tree CTS_DB=$(4)/6_final.odb CTS_SPEF=$(4)/6_final.spef || status=1; \
+	$$(submake) check-floorplan DB=$(4)/6_final.odb || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call release_signoff,signoff-v1,views,signoff/tsc.toml -D flow=$(BUILD) --out build/signoff,$(BUILD),scan-flush reset-sim switch-sim,switch_netlist))
+$(eval $(call release_signoff,signoff-eco,eco-views,signoff/tsc_eco.toml -D eco=$(ECO_BUILD) -D flow=$(BUILD) --out build/signoff_eco,$(ECO_BUILD),eco-scan-flush eco-reset-sim eco-switch-sim,switch_netlist_eco))
 
 # CI: the bench runs beside synthesis, which takes one core, and the checks
 # of the three modes, early sign-off and the floorplan check run side by side
@@ -274,10 +368,16 @@ ci:
 	wait $$bench || status=1; \
 	cat $(CI_LOGS)/bench.log; \
 	exit $$status
-	$(MAKE) -j 5 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan
+	$(MAKE) -j 6 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan ci-eco
 
 ci-early:
 	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb THREADS=6
 
 ci-floorplan:
 	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb THREADS=1
+
+
+# The ECO's patches must apply, and its design file must name what they give.
+ci-eco:
+	$(MAKE) ECO_BUILD=build/ci_eco build/ci_eco/design.json
+	signoff run signoff/tsc_eco.toml -D eco=build/ci_eco --only lock,design --out build/signoff_ci_eco -j 2

@@ -225,8 +225,8 @@ The SRAMs' power was taken as 6 mW for each 256x64 and 3 mW for the 256x32.
 It rests on their typical-only views, and the drop is an estimate. A bump
 that lands elsewhere on the block is not covered by these figures, and its
 position must go into the sources of the power section of
-``signoff/tsc.toml`` for a new analysis. The block draws no M8 or M9 over the
-keep-out.
+``signoff/tsc.common.toml`` for a new analysis. The block draws no M8 or M9
+over the keep-out.
 
 Two instances on one chip
 -------------------------

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Stands in for openroad in one ECO round (flow/eco_round.sh): the round's
-# first STUB_FAILS routing sessions get the router of stub_router.tcl, which
-# stops with DRT-1231; later sessions and every other script run as usual.
+# Stands in for openroad in one ECO round (flow/eco_round.sh or
+# eco/run_eco.sh): the round's first STUB_FAILS routing sessions get the
+# router of stub_router.tcl, which stops with DRT-1231; later sessions and
+# every other script run as usual.
 set -euo pipefail
 here=$(dirname "$(readlink -f "$0")")
 script=${!#}
@@ -9,7 +10,12 @@ failed=0
 if [ -n "${UNROUTE:-}" ] && [ -s "$UNROUTE" ]; then
   failed=$(wc -l < "$UNROUTE")
 fi
-if [ "$script" = flow/eco.tcl ] && [ "$failed" -lt "$STUB_FAILS" ]; then
-  script=$here/stub_router.tcl
-fi
+case $script in
+  flow/eco.tcl | eco/mux_eco.tcl)
+    if [ "$failed" -lt "$STUB_FAILS" ]; then
+      export STUB_SCRIPT=$script
+      script=$here/stub_router.tcl
+    fi
+    ;;
+esac
 exec openroad -threads "$THREADS" -no_init -exit "$script"

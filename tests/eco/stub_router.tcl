@@ -20,4 +20,4 @@ proc detailed_route {args} {
   }
   utl::error DRT 9999 "stub router: no flop left to stop at"
 }
-source [file join [file dirname [info script]] .. .. flow eco.tcl]
+source [file join [file dirname [info script]] .. .. $::env(STUB_SCRIPT)]
