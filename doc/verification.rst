@@ -284,7 +284,9 @@ The cell models are the function-only models in ``tb/models/``. Those of
 ICGx1 and AO22x2 were compared with the kit's RVT Verilog models over 20,000
 random input steps in Icarus, without a mismatch, as were those of NOR2x2,
 OAI22x1 and INVx2 when the mux took them (a NOR model made an AND on purpose
-gave 10,093 mismatches in the same run).
+gave 10,093 mismatches in the same run). Release 1.1's patch adds the model
+of NOR2x1_ASAP7_75t_L, which matched the kit's NOR2x1 RVT model over 20,000
+random steps, while the same model made an AND gave 10,049 mismatches.
 
 Running it
 ~~~~~~~~~~
@@ -427,6 +429,8 @@ closing         SS      510.2 / 489.8           677.7 / 655.6           85.9 ps,
 closing         FF      502.7 / 497.3           669.8 / 663.5           52.0 ps, 50.0 ps
 release         SS      497.6 / 502.4           665.8 / 667.5           83.5 ps, 79.6 ps
 release         FF      498.7 / 501.3           666.6 / 666.7           48.6 ps, 46.1 ps
+release 1.1     SS      499.8 / 500.2           668.8 / 664.5           77.8 ps, 78.1 ps
+release 1.1     FF      500.0 / 500.0           667.1 / 666.2           44.4 ps, 45.3 ps
 ==============  ======  ======================  ======================  ==================
 
 The phases were the same in the switch windows of both directions as in
@@ -435,9 +439,14 @@ mux path's duty-cycle distortion (review finding R8). With the OR and the
 AO22 the path fell about 10 ps slower than it rose at SS, so the low phase in
 mode A was 10.2 ps short. With the NOR and the OAI22 it falls 2.4 ps faster
 than it rises, so the high phase is 2.4 ps short at SS and 1.3 ps at FF, and
-the limit is still missed at both corners (``signoff/pending``). Of the cell pairs we timed
-for the mux, none made rise and fall equal at every corner, and any
-difference shortens one phase. A run takes about 8 minutes with two threads: about 50
+the limit is still missed at both corners (``signoff/pending``). Of the
+cell pairs we timed for the mux in release 1.0, none made rise and fall equal
+at every corner, and any difference shortens one phase. Release
+1.1's ECO (run record Clock mux balance ECO) gives the ``clk_a`` port buffer
+and the join new masters, which cancel the difference at FF and leave the
+falling edge 0.12 ps sooner at SS, so the limit is missed at SS alone
+(``switch_netlist_eco``). The script ran on the ECO's database in the same way,
+with the ECO's own SPEF. A run takes about 8 minutes with two threads: about 50
 s for the netlist and SDF, a minute for the Icarus build, and about 2
 minutes a run.
 

@@ -163,3 +163,25 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-23-mux-balance-eco``, first ECO
+     - working tree on ``5a930a9``, from the final database of ``2026-12-23-uninterrupted-signoff``
+     - ECO to GDS, sign-off of ``signoff/tsc_eco.toml`` (SIGNOFF FAIL: two goals of its own, see the record)
+     - 2
+     - 69,154 placed, two resized
+     - +21.3 / +344.6 / +326.6 (sign-off, extracted)
+     - 0
+     - +12.3 ps (func_a and func_b), +2.6 ps (shift), at FF
+     - not run (incremental)
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
+   * - ``2026-12-23-mux-balance-eco``, final ECO
+     - working tree on ``5a930a9``, as landed with the record
+     - ECO to GDS, sign-off of ``signoff/tsc_eco.toml`` (SIGNOFF PASS, 29 checks; every own script passed but the listed phase miss)
+     - 2
+     - 69,154 placed, two resized
+     - +21.3 / +344.6 / +326.6 (sign-off, extracted)
+     - 0
+     - +12.3 ps (func_a and func_b), +2.6 ps (shift), at FF
+     - not run (incremental)
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
