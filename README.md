@@ -150,8 +150,8 @@ and buffer for slack), and then side by side the constraint, macro and
 supply checks of each mode, `signoff run --early` on the stitched database,
 the project's floorplan check, and the lock and design checks of
 `signoff/tsc_eco.toml` on a copy of the RTL with the ECO's patches. A clean
-clone with an empty HOME passed it in 14.4 minutes at commit `96a4b59` on an
-idle machine, before the ECO's check was added.
+clone with an empty HOME passed it in 16.5 minutes at commit `83e8ba1` on an
+otherwise idle machine (14.4 minutes at `96a4b59`, before the ECO's check).
 
 Other targets:
 
