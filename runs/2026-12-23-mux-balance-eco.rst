@@ -52,6 +52,84 @@ in all, and the high phase in mode B is 665.9 ps, against a half period of
 666.7 ps. Mode B therefore has 166 ps of room, and only mode A has to be
 balanced.
 
+The report of every stage, on release 1.0's final database (columns: delay of
+the source's rising and falling edge, the share of the high phase, output
+slew of each edge, and the load on a cell's output):
+
+.. code-block:: text
+
+   func_a slow: pin                                          cell                   edges  rise_ps  fall_ps  high_ps   slew_r   slew_f load_ff
+   func_a slow: clk_a                                        port                     ^/v     0.00    -0.00    -0.00    14.15    15.55 
+   func_a slow: clk_a_port_buffer5322/A                      BUFx4_ASAP7_75t_SL       ^/v     1.87     1.76    -0.11    14.15    15.55 
+   func_a slow: clk_a_port_buffer5322/Y                      BUFx4_ASAP7_75t_SL       ^/v    28.55    31.13    +2.58    24.75    23.05 5.302-6.519
+   func_a slow: u_clock_mux/u_gate_a/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.68     1.70    +0.02    25.15    23.49 
+   func_a slow: u_clock_mux/u_gate_a/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    20.85    20.85    -0.01    26.76    20.10 1.705-2.229
+   func_a slow: u_clock_mux/u_join/A                         NOR2x2_ASAP7_75t_SL      ^/v     0.27     0.28    +0.00    26.77    20.11 
+   func_a slow: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^    11.92     9.79    -2.13    17.01    15.32 0.943-1.236
+   func_a slow: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.15     0.15    -0.00    17.01    15.33 
+   func_a slow: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    18.23    15.50    -2.72    40.69    27.24 1.873-2.491
+   func_a slow: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.25     0.25    -0.00    40.69    27.25 
+   func_a slow: mux output: rising edge 83.52 ps, falling edge 81.15 ps, high phase 497.63 ps, low phase 502.37 ps
+   func_a typical: clk_a                                        port                     ^/v     0.00    -0.00    -0.00     9.54     9.87 
+   func_a typical: clk_a_port_buffer5322/A                      BUFx4_ASAP7_75t_SL       ^/v     1.22     1.23    +0.00     9.54     9.87 
+   func_a typical: clk_a_port_buffer5322/Y                      BUFx4_ASAP7_75t_SL       ^/v    21.01    21.85    +0.84    17.95    16.97 5.580-6.785
+   func_a typical: u_clock_mux/u_gate_a/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.74     1.76    +0.02    18.54    17.61 
+   func_a typical: u_clock_mux/u_gate_a/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    14.99    15.38    +0.38    18.83    15.55 1.830-2.372
+   func_a typical: u_clock_mux/u_join/A                         NOR2x2_ASAP7_75t_SL      ^/v     0.29     0.29    +0.00    18.84    15.57 
+   func_a typical: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^     8.67     7.02    -1.64    12.33    10.87 1.015-1.334
+   func_a typical: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.16     0.16    -0.00    12.34    10.88 
+   func_a typical: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    12.98    11.75    -1.23    28.84    20.38 2.072-2.687
+   func_a typical: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.27     0.27    -0.00    28.85    20.39 
+   func_a typical: mux output: rising edge 61.06 ps, falling edge 59.43 ps, high phase 498.38 ps, low phase 501.62 ps
+   func_a fast: clk_a                                        port                     ^/v     0.00    -0.00    -0.00     6.99     6.95 
+   func_a fast: clk_a_port_buffer5322/A                      BUFx4_ASAP7_75t_SL       ^/v     0.94     0.91    -0.03     6.99     6.95 
+   func_a fast: clk_a_port_buffer5322/Y                      BUFx4_ASAP7_75t_SL       ^/v    16.70    16.82    +0.12    14.56    14.04 5.984-7.208
+   func_a fast: u_clock_mux/u_gate_a/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.84     1.85    +0.02    15.39    14.92 
+   func_a fast: u_clock_mux/u_gate_a/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    11.73    12.21    +0.48    15.10    13.20 2.038-2.595
+   func_a fast: u_clock_mux/u_join/A                         NOR2x2_ASAP7_75t_SL      ^/v     0.32     0.32    +0.00    15.12    13.21 
+   func_a fast: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^     6.86     5.29    -1.56    10.25     8.92 1.118-1.484
+   func_a fast: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.18     0.18    -0.00    10.26     8.94 
+   func_a fast: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    10.11     9.80    -0.31    23.83    17.45 2.361-2.985
+   func_a fast: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.30     0.30    +0.00    23.85    17.46 
+   func_a fast: mux output: rising edge 48.66 ps, falling edge 47.38 ps, high phase 498.72 ps, low phase 501.28 ps
+   func_b slow: clk_b                                        port                     ^/v     0.00    -0.00    -0.00    15.49    16.52 
+   func_b slow: clk_b_port_buffer5323/A                      BUFx4_ASAP7_75t_SL       ^/v     2.85     2.68    -0.17    15.49    16.53 
+   func_b slow: clk_b_port_buffer5323/Y                      BUFx4_ASAP7_75t_SL       ^/v    27.40    30.08    +2.68    21.17    20.26 3.899-5.116
+   func_b slow: u_clock_mux/u_gate_b/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     0.97     0.99    +0.02    21.32    20.43 
+   func_b slow: u_clock_mux/u_gate_b/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    20.04    19.86    -0.18    24.99    18.69 1.000-2.062
+   func_b slow: u_clock_mux/u_join/B                         NOR2x2_ASAP7_75t_SL      ^/v     0.08     0.08    -0.00    24.99    18.69 
+   func_b slow: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^     9.97     9.59    -0.38    17.01    15.32 0.943-1.236
+   func_b slow: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.15     0.15    -0.00    17.01    15.33 
+   func_b slow: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    18.23    15.50    -2.72    40.69    27.24 1.873-2.491
+   func_b slow: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.25     0.25    -0.00    40.69    27.25 
+   func_b slow: mux output: rising edge 79.68 ps, falling edge 78.92 ps, high phase 665.89 ps, low phase 667.41 ps
+   func_b typical: clk_b                                        port                     ^/v     0.00    -0.00    -0.00    10.37    10.51 
+   func_b typical: clk_b_port_buffer5323/A                      BUFx4_ASAP7_75t_SL       ^/v     1.85     1.86    +0.01    10.37    10.51 
+   func_b typical: clk_b_port_buffer5323/Y                      BUFx4_ASAP7_75t_SL       ^/v    20.34    21.22    +0.88    15.22    14.64 4.177-5.382
+   func_b typical: u_clock_mux/u_gate_b/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.02     1.04    +0.02    15.47    14.90 
+   func_b typical: u_clock_mux/u_gate_b/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    14.46    14.58    +0.12    17.74    14.46 1.139-2.203
+   func_b typical: u_clock_mux/u_join/B                         NOR2x2_ASAP7_75t_SL      ^/v     0.08     0.08    -0.00    17.74    14.46 
+   func_b typical: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^     7.11     6.98    -0.13    12.33    10.87 1.015-1.334
+   func_b typical: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.16     0.16    -0.00    12.34    10.88 
+   func_b typical: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    12.98    11.75    -1.23    28.84    20.38 2.072-2.687
+   func_b typical: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.27     0.27    -0.00    28.85    20.39 
+   func_b typical: mux output: rising edge 58.00 ps, falling edge 57.67 ps, high phase 666.32 ps, low phase 666.98 ps
+   func_b fast: clk_b                                        port                     ^/v     0.00    -0.00    -0.00     7.57     7.44 
+   func_b fast: clk_b_port_buffer5323/A                      BUFx4_ASAP7_75t_SL       ^/v     1.41     1.37    -0.04     7.58     7.45 
+   func_b fast: clk_b_port_buffer5323/Y                      BUFx4_ASAP7_75t_SL       ^/v    16.32    16.45    +0.14    12.40    12.03 4.581-5.805
+   func_b fast: u_clock_mux/u_gate_b/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.11     1.13    +0.02    12.77    12.41 
+   func_b fast: u_clock_mux/u_gate_b/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    11.41    11.62    +0.21    14.23    12.25 1.263-2.428
+   func_b fast: u_clock_mux/u_join/B                         NOR2x2_ASAP7_75t_SL      ^/v     0.09     0.09    -0.00    14.23    12.25 
+   func_b fast: u_clock_mux/u_join/Y                         NOR2x2_ASAP7_75t_SL      v/^     5.51     5.43    -0.08    10.25     8.92 1.118-1.484
+   func_b fast: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.18     0.18    -0.00    10.26     8.94 
+   func_b fast: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    10.11     9.80    -0.31    23.83    17.45 2.361-2.985
+   func_b fast: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.30     0.30    +0.00    23.85    17.46 
+   func_b fast: mux output: rising edge 46.14 ps, falling edge 46.07 ps, high phase 666.58 ps, low phase 666.72 ps
+
+The load column of an output counts every pin and the wire on its net. The
+port buffer also clocks the two flip-flops of ``u_sync_a`` and the two of
+``u_reset_sync_a``, which are in its 5.3 to 6.5 fF.
+
 The table shows what can move the balance. The port buffer's share falls
 from +2.58 ps at SS to +0.12 ps at FF, the scan mux's from -2.72 to
 -0.31 ps, and the NOR's stays between -2.1 and -1.6 ps. Each stage thus has
@@ -159,6 +237,34 @@ five nets were routed again, and the router moved the same nine neighbours
 one net of the FFT multiplier), so the frozen check counts 14 rerouted nets.
 On the new database's SPEF the mux output's high phase is 499.88 ps at SS,
 500.05 ps at TT and 500.00 ps at FF, as the trim predicted to 0.01 ps.
+
+The same report on the final ECO's database, mode A:
+
+.. code-block:: text
+
+   func_a slow: pin                                          cell                   edges  rise_ps  fall_ps  high_ps   slew_r   slew_f load_ff
+   func_a slow: clk_a                                        port                     ^/v     0.00    -0.00    -0.00    14.43    15.76 
+   func_a slow: clk_a_port_buffer5322/A                      BUFx3_ASAP7_75t_SL       ^/v     2.07     1.94    -0.12    14.43    15.76 
+   func_a slow: clk_a_port_buffer5322/Y                      BUFx3_ASAP7_75t_SL       ^/v    23.50    24.41    +0.91    27.48    22.77 5.333-6.550
+   func_a slow: u_clock_mux/u_gate_a/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     1.92     1.94    +0.02    27.92    23.32 
+   func_a slow: u_clock_mux/u_gate_a/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v    16.38    17.21    +0.83    16.36    12.59 0.918-1.191
+   func_a slow: u_clock_mux/u_join/A                         NOR2x1_ASAP7_75t_L       ^/v     0.14     0.14    +0.00    16.36    12.60 
+   func_a slow: u_clock_mux/u_join/Y                         NOR2x1_ASAP7_75t_L       v/^    15.21    15.22    +0.02    18.71    20.81 0.981-1.275
+   func_a slow: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.15     0.15    -0.00    18.72    20.81 
+   func_a slow: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    18.48    16.71    -1.77    40.69    27.43 1.875-2.493
+   func_a slow: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.25     0.25    -0.00    40.69    27.44 
+   func_a slow: mux output: rising edge 77.85 ps, falling edge 77.73 ps, high phase 499.88 ps, low phase 500.12 ps
+   func_a fast: clk_a                                        port                     ^/v     0.00    -0.00    -0.00     7.16     7.10 
+   func_a fast: clk_a_port_buffer5322/A                      BUFx3_ASAP7_75t_SL       ^/v     1.06     1.03    -0.03     7.16     7.10 
+   func_a fast: clk_a_port_buffer5322/Y                      BUFx3_ASAP7_75t_SL       ^/v    12.91    12.96    +0.06    15.65    14.42 6.016-7.240
+   func_a fast: u_clock_mux/u_gate_a/u_icg/CLK               ICGx1_ASAP7_75t_SL       ^/v     2.09     2.10    +0.01    16.64    15.51 
+   func_a fast: u_clock_mux/u_gate_a/u_icg/GCLK              ICGx1_ASAP7_75t_SL       ^/v     9.16     9.94    +0.78     8.99     7.92 1.073-1.361
+   func_a fast: u_clock_mux/u_join/A                         NOR2x1_ASAP7_75t_L       ^/v     0.16     0.16    +0.00     9.00     7.93 
+   func_a fast: u_clock_mux/u_join/Y                         NOR2x1_ASAP7_75t_L       v/^     8.67     7.89    -0.78    11.67    11.30 1.157-1.523
+   func_a fast: u_clock_mux/u_scan_mux_core/A1               OAI22x1_ASAP7_75t_SL     v/^     0.18     0.18    -0.00    11.68    11.31 
+   func_a fast: u_clock_mux/u_scan_mux_core/Y                OAI22x1_ASAP7_75t_SL     ^/v    10.28    10.23    -0.04    23.83    17.93 2.363-2.986
+   func_a fast: u_clock_mux/core_clock_trunk_05459/A         BUFx16f_ASAP7_75t_SL     ^/v     0.30     0.30    +0.00    23.84    17.95 
+   func_a fast: mux output: rising edge 44.51 ps, falling edge 44.51 ps, high phase 500.00 ps, low phase 500.00 ps
 
 The netlist switch simulation (``scripts/run_switch_netlist`` on
 ``build/eco/6_final.odb``) ran its 24 switches at both corners and ended on
