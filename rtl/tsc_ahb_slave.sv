@@ -4,7 +4,9 @@
 // state; every other address goes over the crossing to the core-domain
 // register file, with hreadyout low until the answer returns. A bad size,
 // an unaligned address, a refusal from the core, or a core access while the
-// core is in reset ends with the two-cycle ERROR response.
+// core is in reset ends with the two-cycle ERROR response. A core access that
+// waits for the crossing when hresetn falls is kept, with its address and
+// data, and starts when the crossing is idle. One access is kept at a time.
 module tsc_ahb_slave (
   input  logic        clk,
   input  logic        rst,
@@ -47,33 +49,60 @@ module tsc_ahb_slave (
     ERROR_LAST
   } state_t;
 
-  state_t state;
-  logic   take;
-  logic   size_ok;
-  logic   local_access;
+  state_t      state;
+  logic        take;
+  logic        size_ok;
+  logic        local_access;
+  logic [11:0] access_addr;
+  logic        access_write;
+  logic        own_start;
+  logic        kept;
+  logic [11:0] kept_addr;
+  logic        kept_write;
+  logic [31:0] kept_wdata;
 
   assign take = (state == READY || state == ERROR_LAST) && hsel && hready && htrans[1];
   assign size_ok = (hsize == 3'd2) && (haddr[1:0] == 2'b00);
   assign local_access = haddr[13:3] == '0;
 
   // The start is not held back by the AHB reset: an access already in its
-  // data phase when hresetn falls still goes to the core.
-  assign cdc_start = (state == CORE_START) && cdc_idle && !core_rst;
-  assign cdc_wdata = hwdata;
+  // data phase when hresetn falls still goes to the core, at once or from
+  // the kept copy. A kept access starts before the one in its data phase.
+  assign own_start = (state == CORE_START) && !kept && cdc_idle && !core_rst;
+  assign cdc_start = (kept || (state == CORE_START)) && cdc_idle && !core_rst;
+  assign cdc_addr = kept ? kept_addr : access_addr;
+  assign cdc_write = kept ? kept_write : access_write;
+  assign cdc_wdata = kept ? kept_wdata : hwdata;
+
+  // The copy is taken at the edge where hresetn is seen low, when the slot
+  // is free or its access starts in that cycle, and only the core reset
+  // clears it.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      kept <= 1'b0;
+    end else if (rst && (state == CORE_START) && !own_start && (!kept || cdc_idle)) begin
+      kept <= 1'b1;
+      kept_addr <= access_addr;
+      kept_write <= access_write;
+      kept_wdata <= hwdata;
+    end else if (kept && cdc_idle) begin
+      kept <= 1'b0;
+    end
+  end
 
   // transfer sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= READY;
       hrdata <= '0;
-      cdc_addr <= '0;
-      cdc_write <= 1'b0;
+      access_addr <= '0;
+      access_write <= 1'b0;
     end else begin
       case (state)
         CORE_START: begin
           if (core_rst) begin
             state <= ERROR_FIRST;
-          end else if (cdc_idle) begin
+          end else if (own_start) begin
             state <= CORE_WAIT;
           end
         end
@@ -103,8 +132,8 @@ module tsc_ahb_slave (
               state <= ERROR_FIRST;
             end else begin
               state <= CORE_START;
-              cdc_addr <= haddr[13:2];
-              cdc_write <= hwrite;
+              access_addr <= haddr[13:2];
+              access_write <= hwrite;
             end
           end
         end

@@ -2,6 +2,7 @@
 // An accepted estimate adds mu * estimate to every channel (mu = 2^-(GAIN+1), rounded) and clamps.
 // Every change of the bank in use restarts the weight calculation, and the result goes to the lanes at
 // the next capture block boundary, or at once after a bank load request or while the loop is disabled.
+// A load that waits for a block boundary when the loop is disabled is made at once.
 module tsc_loop_filter
   import tsc_pkg::*;
 (
@@ -191,16 +192,18 @@ module tsc_loop_filter
     end else begin
       mode_q <= mode;
       calc_start <= 1'b0;
-      if (changed && !calc_busy) begin
-        calc_start <= 1'b1;
-        calc_busy <= 1'b1;
-      end else if (changed) begin
-        calc_again <= 1'b1;
-      end else if (calc_done && calc_again) begin
+      // The end of a calculation is taken first: a change in the same cycle
+      // starts the next one at once.
+      if (calc_done && (calc_again || changed)) begin
         calc_start <= 1'b1;
         calc_again <= 1'b0;
       end else if (calc_done) begin
         calc_busy <= 1'b0;
+      end else if (changed && !calc_busy) begin
+        calc_start <= 1'b1;
+        calc_busy <= 1'b1;
+      end else if (changed) begin
+        calc_again <= 1'b1;
       end
       if (changed || (mode != mode_q)) begin
         ready <= 1'b0;
@@ -245,7 +248,9 @@ module tsc_loop_filter
       pending <= 1'b0;
       armed <= 1'b0;
     end else begin
-      if (changed && !loop_enable) begin
+      // With the loop disabled a change loads at once, and so does a load
+      // that waited for a block boundary when LOOP_EN was cleared.
+      if (!loop_enable && (changed || pending || armed)) begin
         load_now <= 1'b1;
       end
       if (!loop_enable) begin
