@@ -86,9 +86,13 @@ Registers
 Word accesses only (``hsize`` = 2). An access with another size, to an
 address that is not in the table, or to a core register while the core is in
 reset, gets a two-cycle ERROR response. Writes to read-only fields are
+ignored. Bits not named in the table read zero, and writes to them are
 ignored. Reset values are given after the field. Registers marked AHB live in
 the AHB domain; every other register lives in the core domain and is reached
-through the crossing, which adds wait states.
+through the crossing, which adds wait states. A core-domain access takes 5 to
+7 wait states in mode A and 6 to 8 in mode B, and up to two more right behind
+another core access. An averager read that meets a pass also waits for the
+pass to end, at most 522 core cycles.
 
 =========  ==================  ======  ============================================================
 address    name                access  fields
@@ -97,14 +101,14 @@ address    name                access  fields
 0x0004     ``CORE_STATE``      RO AHB  bit 0: the core is in reset
 0x0010     ``CTRL``            RW      bit 0 ``LOOP_EN`` (0); bit 1 ``CAPTURE_RAW`` (0); bit 2 ``REF_MANUAL`` (0); bit 3 ``HOLD`` (0)
 0x0014     ``RATE``            RW      bit 0 ``RATE_B`` requested (0); bit 1 rate in use, RO; bit 2 switch in progress, RO
-0x0018     ``BLOCKS``          RW      bits 6:0: blocks per estimate, 1 to 64 (4); 0 reads as written and acts as 1
+0x0018     ``BLOCKS``          RW      bits 6:0: blocks per estimate, 1 to 64 (4); 0 reads as written and acts as 1; a set keeps the value in force when its first block starts
 0x001C     ``GAIN``            RW      bits 2:0: loop gain, mu = 2^-(GAIN+1) (2)
 0x0020     ``REF_BIN``         RW      bits 8:0: reference bin used when ``REF_MANUAL`` is set (0)
 0x0024     ``MARGIN``          RW      bits 4:0: the reference bin must exceed the set's mean power by 2^MARGIN (10)
-0x0030     ``STATUS``          RO      bit 0 rate in use; bit 1 switch in progress; bit 2 chain busy; bit 3 weights loaded since the last switch; bits 15:8 estimates made, modulo 256
-0x0034     ``IRQ_STATUS``      W1C     bit 0 ``SET_DONE``; bit 1 ``LOAD_DONE``; bit 2 ``SWITCH_DONE``; bit 3 ``INTERRUPTED``; bit 4 ``REF_LOST``
+0x0030     ``STATUS``          RO      bit 0 rate in use; bit 1 switch in progress; bit 2 chain busy; bit 3 weights loaded since the last switch; bits 15:8 the estimates made (``REF_USED`` bit 31 set), with ``HOLD`` set too, modulo 256
+0x0034     ``IRQ_STATUS``      W1C     bit 0 ``SET_DONE``: a set ended, including a set that only builds the list; bit 1 ``LOAD_DONE``; bit 2 ``SWITCH_DONE``; bit 3 ``INTERRUPTED``; bit 4 ``REF_LOST``
 0x0038     ``IRQ_ENABLE``      RW      same bits as ``IRQ_STATUS`` (0)
-0x003C     ``REF_USED``        RO      bits 8:0 reference bin of the last estimate; bit 31 it was accepted
+0x003C     ``REF_USED``        RO      bits 8:0 reference bin of the latest set that has one; bit 31 that set's estimate was made
 0x0040     ``SKEW_A0`` to 3    RW      bits 15:0 skew of channel k in mode A, signed, LSB 2^-20 sample (0), at 0x40 + 4k
 0x0050     ``SKEW_B0`` to 3    RW      bits 15:0 skew of channel k in mode B, at 0x50 + 4k
 0x0060     ``WEIGHT`` t,k      RO      bits 15:0 weight in force for term t and channel k, at 0x60 + 16t + 4k
@@ -117,7 +121,8 @@ address    name                access  fields
 =========  ==================  ======  ============================================================
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``.
+``IRQ_ENABLE``. It follows them one core cycle and two AHB clocks later, so it
+has settled when a write to either register completes.
 
 ``LOAD_DONE`` and ``STATUS`` bit 3 are set by the loop's own weight loads,
 not by the bank load that ends a rate switch. A skew write is clamped to
@@ -127,9 +132,20 @@ read zero.
 
 Writing ``RATE_B`` starts a rate switch when it differs from the rate in use.
 Writing a skew register of the mode in use loads new weights at the next
-capture block boundary, or at once when ``LOOP_EN`` is clear. The twiddle
-table must be written while ``LOOP_EN`` is clear, before the loop is
-enabled.
+capture block boundary, or at once when ``LOOP_EN`` is clear. An estimate
+taken by the loop, or a skew write, loads weights even when the value stays
+the same. The twiddle table must be written while ``LOOP_EN`` is clear,
+before the loop is enabled.
+
+``REF_USED`` is written when a set's list is done and its tones are paired,
+545 cycles after ``SET_DONE`` is set. Bits 8:0 then take the set's reference
+bin (0 when no entry was eligible) and bit 31 clears. Bit 31 is set when the
+estimate is made, 680 + ``MARGIN`` cycles after ``SET_DONE`` (690 at the
+reset value, and 15 fewer for each channel whose estimate saturates). It stays
+clear when the set raises ``REF_LOST``, or when ``LOOP_EN`` is cleared or a
+switch aborts the chain first. A set that only builds the list raises no
+``REF_LOST`` and leaves ``REF_USED`` as it was, and so does a set stopped
+before its list is done.
 
 Rate switch
 -----------
@@ -208,9 +224,13 @@ to a core register gets ERROR. ``ID`` and ``CORE_STATE`` still answer.
 
 A reset of the AHB domain alone changes nothing in the core: the rate, the
 skew banks, the weights and the sample stream go on. A core access that was in
-flight when ``hresetn`` fell completes in the core, and its response is
-dropped. An AHB read in the first cycle after ``hresetn`` rises is served
-normally.
+flight when ``hresetn`` fell, or that was waiting in wait states for the
+crossing, completes in the core, and its response is dropped. The waiting
+access is kept with its address and data and starts when the crossing is
+idle. Exactly one access is kept. When ``hresetn`` falls again before the
+kept access has started, a core access then waiting behind it is dropped and
+never reaches the core. An AHB read in the first cycle after ``hresetn``
+rises is served normally, after the kept access if there is one.
 
 A reset of the core alone brings the core back to mode A with every register
 at its reset value. The twiddle table keeps its content, because SRAMs have
@@ -232,6 +252,10 @@ AHB access to ``TWIDDLE`` while ``LOOP_EN`` is set      ERROR, and a write is no
 ``RATE_B`` written during a switch                      kept; when the switch ends, a second switch starts
                                                         if it differs from the rate then in use
 clearing ``LOOP_EN`` while the chain is busy            the chain stops at once; the blocks in flight
-                                                        are discarded without ``INTERRUPTED``
+                                                        are discarded without ``INTERRUPTED``, and a
+                                                        weight load waiting for a block boundary is
+                                                        made at once
+``GAIN``, ``HOLD`` or ``MARGIN`` written while a set    the order is free, and the set's estimate uses
+is in work                                              the old or the new value
 two AHB accesses back to back                           served in order; the second waits for the first
 ======================================================  ==================================================

@@ -219,7 +219,7 @@ IDLE.
 reset alone        what the other domain sees
 =================  ===========================================================================
 ``core_rst_n``     ``CORE_STATE`` reads 1 from the first AHB edge after the fall, and ``irq`` falls at that edge. Any core access, including one already waiting for the core, ends with ERROR. The crossing's AHB side is cleared. ``CORE_STATE`` returns to 0 two AHB edges after the rise. A core access after that is served, with wait states if the core's own synchroniser is still releasing
-``hresetn``        The core sees nothing. The crossing's request and held words are cleared only by the core reset, so a core access in flight, even one still in its first data cycle, completes in the core and its response is dropped. The next core access waits in wait states until the crossing is idle, and if ``hresetn`` falls again during that wait, the waiting access is dropped before it starts. ``irq`` is low during the reset and follows the core again two AHB edges after it
+``hresetn``        The core sees nothing. The crossing's request and held words are cleared only by the core reset, so a core access in flight, even one still in its first data cycle, completes in the core and its response is dropped. A core access waiting in wait states for the crossing when ``hresetn`` falls is kept with its address and data, starts when the crossing is idle, completes in the core, and its response is dropped. Exactly one access is kept, and only the core reset clears it. If ``hresetn`` falls again before the kept access has started, a core access then waiting behind it is dropped before it starts. ``irq`` is low during the reset and follows the core again two AHB edges after it
 =================  ===========================================================================
 
 The core reset must be held long enough for the mux to reach ``clk_a`` while

@@ -84,13 +84,13 @@ cycle counts below are for ``BIN_READ_LATENCY`` = 3 (a parameter of
 event                     cycle
 ========================  ==================
 ``bins_released`` high    519
-``set_done`` high         524 (last block)
-``list_done`` high        1,040
-``estimate_valid`` high   1,209, with ``MARGIN`` = 10
+``set_done`` high         525 (last block)
+``list_done`` high        1,041
+``estimate_valid`` high   1,216, with ``MARGIN`` = 10
 ========================  ==================
 
 Bin k's products reach the adders at step F + k of the pass, F =
-``BIN_READ_LATENCY`` + 5. Every SRAM alternates a read of the old word and a
+``BIN_READ_LATENCY`` + 6. Every SRAM alternates a read of the old word and a
 write of the new one: ``u_avg_even`` reads word m at step F + 2m - 2 and
 writes it at F + 2m + 1, while ``u_avg_odd`` and ``u_avg_pow`` read at
 F + 2m - 1 and write at F + 2m + 2. The first block of a set reads nothing.
@@ -105,20 +105,22 @@ The reference of a set is chosen when its first block starts:
    if that list was made in the set's mode: the strongest entry that is not
    an image of a stronger tone, not in a guard band and not above the
    filter's band.
-3. With no list of that mode, the set only builds the list and makes no
-   estimate. The list is dropped by ``chain_abort`` and while ``LOOP_EN`` is
-   clear, so the first set after a switch always builds one.
+3. Otherwise, with no list of that mode, the set only builds the list and
+   makes no estimate. The list is dropped by ``chain_abort`` and while
+   ``LOOP_EN`` is clear, so without ``REF_MANUAL`` the first set after a
+   switch always builds one.
 
 A bin within two bins of a multiple of 128 (bin mod 128 of 126 to 2) is in a
 guard band. Its images fall on itself or on each other, so the product with
 its own image adds coherently and would drive the skew to the clamp. A bin
 above the correction filter's band, ``BAND_PERCENT`` of ``tsc_coeff_pkg``
-for the built ``TERMS`` times 512 / 100 (bin 225 for three terms), is not
-eligible either. The filter does not correct a tone there, so the loop would
-wind the skew up to the clamp, and in the model a tone at bin 300 with three
-terms did exactly that. A manual reference in a guard band or above the
-band, or a list with no eligible entry, gives a set without an estimate
-that raises ``REF_LOST``. The skew then holds.
+for the built ``TERMS`` times 512 / 100, is not eligible either. The filter
+does not correct a tone there, so the loop would wind the skew up to the
+clamp, and in the model a tone at bin 300 with three terms did exactly that.
+The highest eligible bin is 112 with two terms, 204 with three and 409 with
+four. A manual reference in a guard band or above the band, or a list with
+no eligible entry, gives a set without an estimate that raises
+``REF_LOST``. The skew then holds.
 
 After the set, the estimate is rejected, ``REF_LOST`` is raised and the
 skew holds unless both tests pass:
@@ -204,7 +206,8 @@ The arithmetic runs on one 58-bit adder. It shifts S by ``MARGIN`` for the
 margin test, forms r x P and then r x P x 25736 by shift and add over the
 bits of r and of 25736, sums the three image parts of each channel, and
 divides by a non-restoring division of 15 steps. The whole estimate takes
-169 cycles with ``MARGIN`` = 10. ``estimate_valid`` is high for one cycle
+165 + ``MARGIN`` cycles from ``list_done``, 15 fewer for each channel whose
+estimate saturates. ``estimate_valid`` is high for one cycle
 with ``estimate`` (channel k in bits 16k+15 to 16k) and ``estimate_mode``,
 the set's mode. ``estimate`` holds until the estimator stores the next one.
 ``REF_USED`` takes the set's reference bin (0 when the list had no eligible
@@ -223,8 +226,9 @@ come.
 
 Any change of the bank in use, from an estimate, a register write or
 ``bank_load``, starts ``tsc_weight_calc`` on that bank, and a change during
-the calculation starts it again when it ends. The new weights are loaded
-with a one-cycle ``weight_load`` and a registered ``weight_data``:
+the calculation, its last cycle included, starts it again when it ends. The
+new weights are loaded with a one-cycle ``weight_load`` and a registered
+``weight_data``:
 
 - at the first ``block_start`` once they are ready, or as soon as they are
   ready when ``block_start`` came during the calculation
@@ -287,12 +291,17 @@ Abort
 ~~~~~
 
 ``chain_abort``, or ``LOOP_EN`` clear, stops the averager, the spur search
-and the estimator at the next edge, drops the set in progress, the list's
-use as a reference and any estimate being made, and drops a pending or
-armed weight load. A load after ``bank_load`` is kept when ``bank_load``
-comes with the abort or later. ``busy`` of each unit is high while it holds
-a block, a set in progress, a list being made, an estimate being made or a
-pending load, and low from the cycle after the abort.
+and the estimator at the next edge, and drops the set in progress, the
+list's use as a reference and any estimate being made. ``chain_abort`` also
+drops a pending or armed weight load, and the load after the ``bank_load``
+of the switch takes its place. A load after ``bank_load`` is kept when
+``bank_load`` comes with the abort or later. Clearing ``LOOP_EN`` makes a
+pending or armed load at once, as soon as the weights are ready, so that the
+weights in force are those of the skew bank of the mode in use. That load
+sets ``LOAD_DONE`` and ``STATUS`` bit 3, as every load of the loop's own
+does. ``busy`` of each unit is high while it holds a block, a set in
+progress, a list being made, an estimate being made or a pending load, and
+low from the cycle after the abort.
 
 Signals between the loop units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +367,6 @@ case                       set-up                                               
 ``reference_above_256``    tone at bin 300, skews 0.02, 0, -0.02, 0, with the    images at 44, 212 and 468 below the floor
                            four-term filter, whose band reaches bin 409
 ``reference_above_band``   the same skews, tone 75 bins above the band of        bank holds, ``REF_LOST`` in 3 of 3 sets
-                           ``TERMS`` (bin 300 for three terms)
+                           ``TERMS`` (bin 279 for three terms)
 ``reference_lost``         tone at bin 100.3 removed after 5 sets                bank holds, ``REF_LOST`` in 3 of 3 sets
 =========================  ====================================================  ===============================================

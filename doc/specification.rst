@@ -10,11 +10,11 @@ images, and updates the per-channel skew values that the correction filter
 uses. A 32-bit AHB-Lite slave on the fabric clock configures the block and
 reads its results.
 
-The block is one flat level, ``tsc``, in ASAP7 with eight SRAM macros and
-about 50,000 placed standard cells. It closes at 1.0 GHz from ``clk_a`` and at
-750 MHz from ``clk_b`` on one layout and one clock tree. The port list, the
-register map and every behaviour that a testbench checks are in the interface
-specification, sections Ports and Registers.
+The block is one flat level, ``tsc``, in ASAP7 with eight SRAM macros, and
+its released layout has 69,154 placed standard cells. It closes at 1.0 GHz
+from ``clk_a`` and at 750 MHz from ``clk_b`` on one layout and one clock
+tree. The port list, the register map and every behaviour that a testbench
+checks are in the interface specification, sections Ports and Registers.
 The correction filter follows the paper on two-rate based multivariate
 polynomial impulse response reconstructors, Sections III and IV.
 
@@ -167,9 +167,9 @@ balanced in length, and chain 7 carries the AHB domain. Flip-flops are
 swapped for SDFH cells by our own script after the floorplan and stitched by
 location after global placement. No chain crosses between clock trees, and
 none ends on a synchroniser's first stage. The flip-flops of the clock mux and
-of the reset synchronisers stay off the chains. Kit ICGs take ``scan_en`` on
-their test enable. ASAP7's SDFH cell has only an inverted output, so every
-chain inverts at each stage, and the scan flush test allows for it.
+of the reset synchronisers stay off the chains. ASAP7's SDFH cell has only an
+inverted output, so every chain inverts at each stage, and the scan flush
+test allows for it.
 
 Units and their connections
 ---------------------------
