@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan ci-eco check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 # A stage that fails leaves no output behind that a later make would take as built.
@@ -165,59 +165,6 @@ endef
 views: $(BUILD)/6_final.gds
 	$(call write_views,$(BUILD))
 
-# ECO of release 1.1 on the released database, in a folder of its own. The
-# RTL patches apply to a copy, whose synthesis is what equivalence compares
-# the ECO's netlist with.
-ECO_BUILD ?= build/eco
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_SCRIPT := eco/run_eco.sh
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
-
-.PHONY: eco eco-views
-eco: eco-views
-
-# patched RTL and bench, with the cell models of the bench
-$(ECO_STAMPS)/rtl: $(wildcard rtl/* tb/*.sv tb/models/*) $(ECO_PATCHES) FORCE
-	@$(stamp)
-
-# The patches name their files rtl/... and tb/..., so they apply in the ECO
-# folder. A patch that fails takes the copy with it, since make keeps a
-# directory that its recipe left behind.
-$(ECO_BUILD)/rtl: $(ECO_STAMPS)/rtl
-	rm -rf $@ $(ECO_BUILD)/tb
-	cp -r rtl tb $(ECO_BUILD)/
-	for patch in $(abspath $(ECO_PATCHES)); do \
-	  echo "patch: $$patch"; \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_BUILD) -i $$patch \
-	    || { rm -rf $@ $(ECO_BUILD)/tb; exit 1; }; \
-	done
-
-$(ECO_RTL_FILES): $(ECO_BUILD)/rtl ;
-
-$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl
-	sed -e 's|"rtl/|"$(ECO_BUILD)/rtl/|' -e 's|"tb/|"$(ECO_BUILD)/tb/|' design.json > $@
-
-$(eval $(call synthesis,$(ECO_BUILD),$(ECO_RTL_FILES),'VERILOG_FILES=$(ECO_RTL_FILES)'))
-
-# cell changes, legalisation and incremental routing on the released database
-$(ECO_STAMPS)/eco: $(ECO_SCRIPT) eco/mux_eco.tcl eco/mux_cells.tcl $(LATE) $(BUILD)/6_final.odb FORCE
-	@$(stamp)
-
-$(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/eco
-	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
-	OPENROAD='$(OPENROAD)' LOGS=$(ECO_LOGS) REPORT_DIR=$(ECO_BUILD)/reports $(ECO_SCRIPT) $(BUILD)/6_final.odb $@
-
-$(eval $(call finish,$(ECO_BUILD),$(ECO_BUILD)/5_eco.odb))
-
-# The GDS merge runs in the ORFS folder of the ECO's synthesis, which that
-# synthesis empties first.
-$(ECO_BUILD)/6_final.odb: | $(ECO_BUILD)/1_synth.v
-
-eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.json
-	$(call write_views,$(ECO_BUILD))
-
 # placed timing in every mode
 timing: $(BUILD)/3_placed.odb
 	@mkdir -p $(REPORTS)
@@ -226,10 +173,12 @@ timing: $(BUILD)/3_placed.odb
 	  grep '^timing:' $(REPORTS)/timing_$$mode.txt; \
 	done
 
-# the project's floorplan and scan checks, on the placed database or DB=...
+# the project's floorplan and scan checks, on the placed database or DB=...,
+# and with LEF=... on the abstract written from it
 DB ?= $(BUILD)/3_placed.odb
+LEF ?=
 check-floorplan: $(DB)
-	INPUT=$(DB) FLOORPLAN_DB=$(BUILD)/2_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	INPUT=$(DB) FLOORPLAN_DB=$(BUILD)/2_scan.odb LEF=$(LEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 # skew and insertion of the core tree in each rate mode and at each corner
 # A trial on the tree's own database sets CTS_SPEF empty and uses placement estimates.
@@ -287,17 +236,6 @@ reset-sim:
 scan-flush: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/run_scan_flush --db $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
 
-# the same on the ECO, whose scan chains are those of the release
-.PHONY: eco-scan-flush eco-reset-sim eco-switch-sim
-eco-scan-flush: $(ECO_BUILD)/6_final.odb
-	$(PYTHON) scripts/run_scan_flush --db $(ECO_BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
-
-eco-reset-sim: $(ECO_BUILD)/design.json
-	RESET_BUILD=$(ECO_BUILD)/reset $(PYTHON) scripts/run_reset_sim --design $(ECO_BUILD)/design.json
-
-eco-switch-sim: $(ECO_BUILD)/design.json
-	SWITCH_BUILD=$(ECO_BUILD)/switch $(PYTHON) scripts/run_switch_sim --design $(ECO_BUILD)/design.json
-
 picture: $(BUILD)/6_final.odb
 	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_routed.png
 
@@ -318,41 +256,30 @@ closure-report: $(BUILD)/6_final.odb
 	done; done; \
 	exit $$status
 
-# Sign-off: release 1.0 and the ECO of release 1.1, each with the flow to GDS
-# and the hand-off views, the signoff command, and the project's own scripts.
-# Every part runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record adds the runs to runs/signoff.csv.
-.PHONY: signoff-v1 signoff-eco
-signoff:
-	status=0; \
-	$(MAKE) signoff-v1 || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
+# Sign-off: the flow to GDS and the hand-off views, the signoff command, and
+# the project's own scripts. Every part runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
 # The own scripts are called through a variable, so that make -n lists them
 # and does not run them.
 # The netlist switch simulation exits with 3 when it missed only the phase
-# limit. Such a miss leaves the status alone if signoff/pending lists it under
-# the release's own key, as a pending row does for the sign-off command; any
-# other failure fails the target.
-# $(call release_signoff,TARGET,VIEWS,CONFIGURATION,BUILD,SIMULATIONS,PENDING_KEY)
+# limit. Such a miss leaves the status alone if signoff/pending lists it, as
+# a pending row does for the sign-off command; any other failure fails the
+# target.
 submake = $(MAKE)
 SIGNOFF_ARGS ?=
-define release_signoff
-$(1): $(2)
+signoff: views
 	status=0; \
-	listed() { grep -q "^$$$$1 " signoff/pending 2> /dev/null && echo "$$$$1: failed, listed in signoff/pending"; }; \
-	signoff run $(3) -j $$(THREADS) $$(SIGNOFF_ARGS) || status=1; \
-	for goal in $(5); do $$(submake) $$$$goal || status=1; done; \
-	netlist=0; SWITCH_BUILD=$(4)/switch_netlist $$(PYTHON) scripts/run_switch_netlist --db $(4)/6_final.odb || netlist=$$$$?; \
-	case $$$$netlist in 0) ;; 3) listed $(6) || status=1 ;; *) status=1 ;; esac; \
-	$$(submake) check-clock-tree CTS_DB=$(4)/6_final.odb CTS_SPEF=$(4)/6_final.spef || status=1; \
-	$$(submake) check-floorplan DB=$(4)/6_final.odb || status=1; \
-	exit $$$$status
-endef
-
-$(eval $(call release_signoff,signoff-v1,views,signoff/tsc.toml -D flow=$(BUILD) --out build/signoff,$(BUILD),scan-flush reset-sim switch-sim,switch_netlist))
-$(eval $(call release_signoff,signoff-eco,eco-views,signoff/tsc_eco.toml -D eco=$(ECO_BUILD) -D flow=$(BUILD) --out build/signoff_eco,$(ECO_BUILD),eco-scan-flush eco-reset-sim eco-switch-sim,switch_netlist_eco))
+	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for goal in scan-flush reset-sim switch-sim; do $(submake) $$goal || status=1; done; \
+	netlist=0; SWITCH_BUILD=$(BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist --db $(BUILD)/6_final.odb || netlist=$$?; \
+	case $$netlist in \
+	  0) ;; \
+	  3) grep -q '^switch_netlist ' signoff/pending && echo "switch_netlist: failed, listed in signoff/pending" || status=1 ;; \
+	  *) status=1 ;; \
+	esac; \
+	$(submake) check-clock-tree || status=1; \
+	$(submake) check-floorplan DB=$(BUILD)/6_final.odb LEF=$(BUILD)/views/tsc.lef || status=1; \
+	exit $$status
 
 # CI: the bench runs beside synthesis, which takes one core, and the checks
 # of the three modes, early sign-off and the floorplan check run side by side
@@ -368,16 +295,10 @@ ci:
 	wait $$bench || status=1; \
 	cat $(CI_LOGS)/bench.log; \
 	exit $$status
-	$(MAKE) -j 6 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan ci-eco
+	$(MAKE) -j 6 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan
 
 ci-early:
 	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb THREADS=6
 
 ci-floorplan:
 	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb THREADS=1
-
-
-# The ECO's patches must apply, and its design file must name what they give.
-ci-eco:
-	$(MAKE) ECO_BUILD=build/ci_eco build/ci_eco/design.json
-	signoff run signoff/tsc_eco.toml -D eco=build/ci_eco --only lock,design --out build/signoff_ci_eco -j 2

@@ -82,11 +82,10 @@ groups of the first 11 edges on the new source and then sets
 ``SWITCH_DONE``. Background blocks in flight are discarded and flagged by
 ``INTERRUPTED``. Once ``adc_valid`` rises, the first corrected group reaches
 the DDC 15 cycles after the first valid group is taken (``LATENCY`` of 12 and
-the three groups after it in its filter span). That figure is derived from
-the rate-switch simulation on commit ``620f583``, which drove valid groups
-throughout and resumed output 26 cycles after the first new edge. The
-simulation moved the converter before the write and did not hold
-``adc_valid`` low, and the order above has not been simulated as such.
+the three groups after it in its filter span). In the rate-switch simulation
+of run ``2026-12-23-uninterrupted-signoff``, whose switches follow the order
+above, output came back at most 52 cycles after the first edge of the new
+clock, and at most 51 on the routed netlist with SDF delays.
 
 Resets and boot
 ---------------
@@ -139,7 +138,7 @@ port                  dir    hook-up
 ====================  =====  ==========================================================
 ``scan_clk``          in     shift clock, 100 MHz
 ``scan_mode``         in     static, high for scan, low in function
-``scan_en``           in     shift enable, also the test enable of the kit ICGs
+``scan_en``           in     shift enable
 ``scan_in[7:0]``      in     chain inputs, low in function
 ``scan_out[7:0]``     out    chain outputs, each driven by a buffer beside its last flop
 ====================  =====  ==========================================================
@@ -288,10 +287,13 @@ The netlist, SPEF and GDS are copies of the flow's own files, which
 ``make route`` builds in the build folder. The LEF, the Liberty files and the
 SDC files come only from ``make views``.
 
-* The abstract is written with ``-bloat_occupied_layers``, which makes each
-  layer that the block uses a single obstruction over the bounding box of all
-  its shapes. That box spans the outline, keep-out included, and the abstract
-  shows the keep-out neither as free on M6 and M7 nor as open for the PLL.
+* The abstract obstructs every layer that the block uses over the whole
+  outline except the keep-out. Over the keep-out it has no obstruction on M1
+  to M5, M8, M9 or the implant layers, so the chip can place the PLL there.
+  On M6 and M7 it obstructs only the block's own wires and vias that cross
+  the keep-out, each grown by the layer's minimum spacing of 0.032 um, and
+  the chip can route across the rest. No pin lies in the keep-out. The
+  floorplan check holds the written abstract to these rules at sign-off.
 * Each Liberty file is written with the constraints of ``func_a`` on the
   final parasitics, with propagated clocks and the core clock at the mux
   output. The input driving cell is left out, since a model counts it into

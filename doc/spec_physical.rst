@@ -319,29 +319,9 @@ router that stops with DRT-1231 in the first attempts
 (``tests/eco/stub_router.tcl``) and the kit's router after them, and checks
 the unroute list, the nets taken off up front and the full reroute.
 
-Release 1.1 is built from release 1.0's final database by one more ECO,
-in a build folder of its own (``make eco``, ``ECO_BUILD``). It leaves the
-scripts and RTL of release 1.0 as they are, so the released database is
-always rebuilt first. The patches in ``eco/`` apply to a copy of ``rtl/`` and
-``tb/``, whose synthesis is what the ECO's netlist is proved equal to. The
-ECO itself (``eco/run_eco.sh``, ``eco/mux_eco.tcl``) gives the cells that
-``eco/mux_cells.tcl`` lists their new masters, and their nets new pins where
-it lists a pin order, in place. Fillers are taken away only beside a cell
-that grows, the cells that changed are legalised among locked ones, the nets
-on their pins are routed again, and the final stage (``flow/final.tcl``)
-fills the rows and writes the netlist, DEF and SPEF as for release 1.0. The
-router's stops on DRT-1231 are taken as in the ECO rounds above: the pin's
-net goes on an unroute list and the ECO starts again from the released
-database, four attempts at most, the last routing every net. The sign-off
-configuration ``signoff/tsc_eco.toml`` shares every setting of release 1.0
-(``signoff/tsc.common.toml``) and holds the ECO to the released database in
-its ``[frozen]`` table. Only the two changed cells may differ in the netlist
-and clock tree, and goals bound the cells added, removed, resized and moved
-and the nets routed again.
-
-Detailed routing of the few touched nets still runs the router's first
-iterations over the whole die, so the ECO takes about 50 minutes on eight
-threads and 27 GB.
+The clock mux balance ECO in ``eco/`` and its sign-off configuration
+``signoff/tsc_eco.toml`` apply to the final database of release 1.0 only.
+They stay in the tree but are not part of the build or CI.
 
 ``make views`` writes the hand-off views from the final database: the GDS
 (merged by the ORFS ``do-gds`` step from our DEF), an abstract LEF, Liberty

@@ -143,6 +143,170 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# abstract over the keep-out, given LEF=...
+# Inside the keep-out the abstract may hold obstructions and pins on M6 and M7
+# only. Its obstructions there must cover every shape of the database on that
+# layer and stay within the layer's minimum spacing of them. The floorplan's
+# routing obstructions over the keep-out are not shapes of the block.
+proc keepout_part {rect} {
+  global keepout
+  lassign $rect x0 y0 x1 y1
+  set x0 [expr {max($x0, [$keepout xMin])}]
+  set y0 [expr {max($y0, [$keepout yMin])}]
+  set x1 [expr {min($x1, [$keepout xMax])}]
+  set y1 [expr {min($y1, [$keepout yMax])}]
+  expr {$x0 < $x1 && $y0 < $y1 ? [list $x0 $y0 $x1 $y1] : {}}
+}
+proc box_rect {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+# area of the rectangles that the covers leave, and the first piece left
+proc uncovered {rects covers} {
+  foreach cover $covers {
+    lassign $cover cx0 cy0 cx1 cy1
+    set left {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        lappend left $rect
+        continue
+      }
+      set low [expr {max($y0, $cy0)}]
+      set high [expr {min($y1, $cy1)}]
+      if {$cy1 < $y1} { lappend left [list $x0 $cy1 $x1 $y1] }
+      if {$cy0 > $y0} { lappend left [list $x0 $y0 $x1 $cy0] }
+      if {$cx0 > $x0} { lappend left [list $x0 $low $cx0 $high] }
+      if {$cx1 < $x1} { lappend left [list $cx1 $low $x1 $high] }
+    }
+    set rects $left
+    if {![llength $rects]} break
+  }
+  set total 0.0
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set total [expr {$total + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  }
+  list $total [lindex $rects 0]
+}
+proc add_shape {layer rect} {
+  global near keepout_signal_layers
+  if {[$layer getName] ni $keepout_signal_layers} return
+  set spacing [$layer getSpacing]
+  lassign $rect x0 y0 x1 y1
+  set grown [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+  if {[llength [keepout_part $grown]]} {
+    dict lappend near [$layer getName] [list $rect $grown]
+  }
+}
+proc add_via {via x y} {
+  foreach box [$via getBoxes] {
+    add_shape [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+}
+
+set abstract NULL
+if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
+  set abstract_lef $::env(LEF)
+  if {![file isfile $abstract_lef]} {
+    fail "abstract $abstract_lef is missing"
+  } elseif {[catch {read_lef -library $abstract_lef} message]} {
+    fail "abstract $abstract_lef cannot be read: $message"
+  } elseif {[set abstract [[ord::get_db] findMaster [$block getName]]] eq "NULL"} {
+    fail "abstract $abstract_lef holds no macro [$block getName]"
+  }
+}
+if {$abstract ne "NULL"} {
+  # database shapes of M6 and M7 within spacing of the keep-out
+  set near {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          add_shape [$box getTechLayer] [box_rect $box]
+        } else {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          add_via $via {*}[$box getViaXY]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          add_shape [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          add_via $via {*}[$shape getViaXY]
+        }
+      }
+    }
+  }
+
+  # obstructions and pins by layer
+  set inside {}
+  foreach box [$abstract getObstructions] {
+    set part [keepout_part [box_rect $box]]
+    if {[llength $part]} {
+      dict lappend inside [[$box getTechLayer] getName] $part
+    }
+  }
+  dict for {layer parts} $inside {
+    if {$layer ni $keepout_signal_layers} {
+      fail "abstract obstructs the keep-out on $layer"
+    }
+  }
+  foreach mterm [$abstract getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {[llength [keepout_part [box_rect $box]]] && $layer ni $keepout_signal_layers} {
+          fail "abstract pin [$mterm getName] lies in the keep-out on $layer"
+        }
+      }
+    }
+  }
+  set counts {}
+  foreach layer [lsort [dict keys $inside]] {
+    lappend counts "$layer [llength [dict get $inside $layer]]"
+  }
+  puts "check_floorplan: abstract [file tail $abstract_lef], obstructions over the keep-out: [expr {[llength $counts] ? [join $counts {, }] : {none}}]"
+
+  # M6 and M7 against the database
+  foreach layer $keepout_signal_layers {
+    set shapes {}
+    set grown {}
+    if {[dict exists $near $layer]} {
+      foreach pair [dict get $near $layer] {
+        lassign $pair shape bloated
+        if {[llength [set part [keepout_part $shape]]]} {
+          lappend shapes $part
+        }
+        lappend grown $bloated
+      }
+    }
+    set obstructed [expr {[dict exists $inside $layer] ? [dict get $inside $layer] : {}}]
+    lassign [uncovered $obstructed $grown] excess first
+    if {$excess > 0} {
+      fail [format "abstract obstructs %.3f um2 of %s in the keep-out away from the block's own shapes, first at (%.3f, %.3f) um" \
+        $excess $layer [microns [lindex $first 0]] [microns [lindex $first 1]]]
+    }
+    lassign [uncovered $shapes $obstructed] missing first
+    if {$missing > 0} {
+      fail [format "abstract leaves %.3f um2 of the block's %s shapes in the keep-out unobstructed, first at (%.3f, %.3f) um" \
+        $missing $layer [microns [lindex $first 0]] [microns [lindex $first 1]]]
+    }
+    puts [format "check_floorplan: abstract %s over the keep-out: %d obstructions, %d shapes of the database" \
+      $layer [llength $obstructed] [llength $shapes]]
+  }
+}
+
 # clock mux beside the keep-out: at the west edge, within 10 um above it
 # The tree stage names its trunk buffers inside the mux's hierarchy.
 foreach inst [$block getInsts] {

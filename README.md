@@ -75,7 +75,7 @@ of commit `4d0500d` on a copy of the uninterrupted run's release 1.0 build.
 | SLVT share | at most 32% of cells | 2.1% (1,430 of 69,154 cells) | 2.1% (1,429 of 69,154 cells) |
 | starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | the same floorplan |
 | static IR drop | 3% per rail | VDD 1.43%, VSS 2.17%, from the bump points | VDD 1.43%, VSS 2.17%, from the bump points |
-| size | planned by unit: about 66,000 at synthesis, about 70,000 placed | 65,811 at synthesis, 69,154 placed, with `TERMS` = 2 | the same cells, two of them resized |
+| size | about 50,000 placed cells, an estimate | 69,154 placed (65,811 at synthesis) with `TERMS` = 2. The background engine alone is about 41,000 cells and does not scale with `TERMS`. | the same cells, two of them resized |
 | scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | the same chains, all flushed on the ECO's netlist |
 | DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | the same |
 
