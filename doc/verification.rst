@@ -28,11 +28,16 @@ run                            checks
 ``test=workload``              mode A at 1.0 GHz, every group valid, bank A weights, bit-exact output; prints the throughput and latency figures
 ``test=func_b``                mode B at 750 MHz after a rate switch made in the order of the interface specification, bit-exact output
 ``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps; then a set of two raw blocks with FFT exponents 7 and 8, whose 512 ``AVG_POW`` words must equal the model's
+``test=gaps``                  then single raw blocks of a tone with the loop running, and a ``SKEW_A0`` write moved a cycle at a time against the loop's update until both land in the same cycle; the write is then made once as the update's weight calculation ends and once where the update meets the end of the write's; every update must load at the next block start with both changes in the bank and ``WEIGHT`` as the model's weight function gives it, and a write with ``LOOP_EN`` clear must still load afterwards
 ``test=registers``             the register map, ERROR cases, back-to-back transfers, ``irq`` and the collisions of the interface specification
+``test=registers``             skew writes of the mode in use with ``LOOP_EN`` set and no block start, then ``LOOP_EN`` cleared: the writes must load at once, with ``LOAD_DONE`` and ``STATUS`` bit 3
 ``test=core_reset``            core reset in mid-traffic and in mode B, the first access and first sample after it, the twiddle table kept
 ``test=ahb_reset``             ``hresetn`` alone in mode B with writes and a read in flight, and a read in the first cycle after it
+``test=ahb_reset``             in both modes, ``GAIN`` written or read and at once a write of ``REF_BIN``, ``MARGIN`` or ``BLOCKS`` whose data phase waits behind it, with ``hresetn`` low at one edge 0 to 3 cycles into that data phase, and a ``REF_BIN`` write waiting behind a ``GAIN`` write that an earlier ``hresetn`` left in flight, with ``hresetn`` low again; every write must complete in the core
 ``test=calibration``           alternating skews with a tone between bins, the guard band, a two-tone list, the reference choice with images present, a set of 20 blocks
 ``test=switch_ab``, five runs  a switch from A to B or B to A placed during capture, FFT, averager, estimator and a pending load; ``INTERRUPTED`` must be set, except in the capture run, where the drop of ``adc_valid`` has restarted the block before ``RATE_B`` is written and nothing else is busy
+``test=switch_ab +at=load``    then single raw tone blocks in mode A, with ``RATE_B`` written a cycle later each time until the loop's update first stands through the abort, and then one cycle later, where the update's weight calculation ends as ``bank_load`` comes; every switch must load the weights of the new mode's bank
+``test=switch_ab +at=load``    then an update of ``SKEW_A`` waiting for a block start, and ``LOOP_EN`` cleared: the stepped bank must load at once, with ``LOAD_DONE`` and ``STATUS`` bit 3
 =============================  ==================================================================
 
 The set of two blocks in ``test=gaps`` uses the case ``exponent`` that
@@ -89,9 +94,11 @@ one in each ``switch_ba`` run). In all 16 the range from ``irq`` held N11,
 and no edge met another at the same instant. The first valid group was taken
 at N17 to N45, 6 to 34 edges after N11, and ``dout_valid`` was launched high
 at N31 to N59, ``LATENCY`` + 3 cycles after the first group in every switch.
-Two switches follow the same sequence but are not timed: the second switch
-that a ``RATE_B`` written during a switch starts in ``test=registers``, and
-the switch cut short by a core reset in ``test=core_reset``.
+Nine switches follow the same sequence but are not timed: the second switch
+that a ``RATE_B`` written during a switch starts in ``test=registers``, the
+switch cut short by a core reset in ``test=core_reset``, and the seven
+switches of ``test=switch_ab +at=load`` whose ``RATE_B`` write is moved
+against the loop's update.
 
 The timing rests on the path of the crossing, which the specification gives
 only as a two-flop synchroniser, so a change to the crossing will fail every
@@ -116,21 +123,20 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from
-``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 3``,
-run on the working tree of commit ``8e7d01f`` with the testbench changes
-above. It ended with PASS for every check it ran. The earlier figures come
-from the same command on the working tree of commit ``605ad8c`` with the
-testbench of commit ``4320e4b``, which timed switches on ``dout_valid`` with
-the converter moved before ``RATE_B`` was written.
+``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 6``,
+run on the working tree of the commit that added the checks of the loop
+filter's weight loads and of the AHB reset's kept access. It ended with PASS
+for every check it ran. The earlier figures come from the same command on the
+working tree of commit ``8e7d01f``, before the RTL of the loop filter and the
+AHB slave changed.
 
 ========================  ======================  ========================
-figure                    earlier bench           now
+figure                    commit ``8e7d01f``      now
 ========================  ======================  ========================
 mutants, full draw        29 of 30                29 of 30
 mutants, control logic    18 of 20                18 of 20
-lines                     97.1% (1,632 of 1,681)  97.1% (1,632 of 1,681)
-branches                  95.0% (677 of 713)      95.0% (677 of 713)
-simulation, twelve runs   4.6 s                   4.8 s (limit 40 s)
+lines                     97.1% (1,632 of 1,681)  97.5% (1,652 of 1,694)
+branches                  95.0% (677 of 713)      95.4% (690 of 723)
 ========================  ======================  ========================
 
 The draw and every verdict are the same as in the earlier run. Three

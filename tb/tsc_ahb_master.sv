@@ -69,6 +69,16 @@ module tsc_ahb_master (
     hsize = 3'd2;
   endtask
 
+  // A master in reset drives IDLE at once, and from the edge that samples hresetn low it
+  // no longer drives the data of the transfer it abandoned.
+  task automatic abandon();
+    aborted = 1'b1;
+    drive_idle();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hwdata = '0;
+  endtask
+
   // Runs transfers 0 to count-1 from seq_* with every address phase overlapping the
   // previous data phase. A fall of hresetn abandons the sequence and sets aborted.
   // With now set, the caller stands DRIVE_DELAY after a rising edge, and the first
@@ -90,8 +100,7 @@ module tsc_ahb_master (
     for (int i = 0; i < count; i++) begin
       #(DRIVE_DELAY);
       if (hresetn !== 1'b1) begin
-        aborted = 1'b1;
-        drive_idle();
+        abandon();
         return;
       end
       if (i + 1 < count)
@@ -104,8 +113,7 @@ module tsc_ahb_master (
       forever begin
         @(negedge hclk);
         if (hresetn !== 1'b1) begin
-          aborted = 1'b1;
-          drive_idle();
+          abandon();
           return;
         end
         if (hreadyout === 1'b1) begin

@@ -48,6 +48,7 @@ module tsc_tb;
   localparam int VALIDITY = 3;
 
   localparam int TERMS = tsc_pkg::TERMS;
+  localparam int SKEW_CLAMP = 31457;
   localparam string CASES = "tests/cases/";
 
   // clocks and resets
@@ -252,6 +253,59 @@ module tsc_tb;
       for (int k = 0; k < 4; k++)
         u_ahb.check(WEIGHT + 14'(16 * t + 4 * k), 32'hFFFFFFFF, {16'h0, weight[4 * t + k]},
                     $sformatf("WEIGHT %0d,%0d for %s", t, k, name));
+  endtask
+
+  // The model's weight function (weights_from_skews), for banks that the loop has stepped
+  // and that no case header holds. check_model_weights compares it with the case headers.
+  function automatic void model_weights(input logic [15:0] skew [4], output logic [15:0] weight [16]);
+    int s [4];
+    int c [4];
+    int a [4];
+    int b [4];
+    int total;
+    int value;
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      s[k] = $signed(skew[k]);
+      if (s[k] > SKEW_CLAMP)
+        s[k] = SKEW_CLAMP;
+      else if (s[k] < -SKEW_CLAMP)
+        s[k] = -SKEW_CLAMP;
+      total += s[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      c[k] = 4 * s[k] - total;
+      a[k] = c[k] >>> 7;
+      b[k] = (s[(k + 1) % 4] - s[(k + 3) % 4]) >>> 5;
+    end
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 4; k++) begin
+        case (t)
+          0: value = c[k] >>> 3;
+          1: value = (a[k] * a[k] + 64) >>> 7;
+          2: value = (a[k] * a[(k + 2) % 4] + 64) >>> 7;
+          default: value = (a[k] * b[k] + 64) >>> 7;
+        endcase
+        weight[4 * t + k] = t < TERMS ? 16'(value) : 16'h0;
+      end
+  endfunction
+
+  task automatic check_model_weights();
+    string names [8] = '{"workload", "func_b", "gaps", "tone_a", "tone_b", "regs_mixed", "regs_single", "regs_clamp"};
+    header_t header;
+    logic [15:0] weight [16];
+    foreach (names[i]) begin
+      read_header(names[i], header);
+      model_weights(header.skew, weight);
+      if (weight != header.weight)
+        fail($sformatf("the weight function gives other weights than the model for case %s", names[i]));
+    end
+  endtask
+
+  task automatic check_bank_weights(input logic [15:0] skew [4], input string name);
+    logic [15:0] weight [16];
+    model_weights(skew, weight);
+    check_weights(weight, name);
   endtask
 
   task automatic read_bank(input logic [13:0] bank, output logic [15:0] skew [4]);
@@ -725,6 +779,95 @@ module tsc_tb;
       fail($sformatf("latency %0d in mode B, the model states %0d", u_ddc.latency, header.latency));
   endtask
 
+  // Blocks played one at a time in mode A. Each starts at the shift-th clk_a edge after an
+  // hclk edge of fixed phase to clk_a, so a write made a fixed number of hclk periods later
+  // lands a whole number of core cycles after the block's last group, one cycle sooner for
+  // each further shift.
+  localparam realtime HCLK_PERIOD = 2.5;
+
+  realtime block_hclk;
+  realtime block_last;
+  realtime block_write;
+
+  task automatic play_block(input int shift, input int groups);
+    do
+      @(posedge hclk);
+    while ($realtime - edge_near(CLOCK_A, $realtime, -1) > 0.5);
+    block_hclk = $realtime;
+    core_cycles(shift);
+    u_converter.start(0);
+    core_cycles(groups);
+    u_converter.stop();
+    block_last = $realtime;
+  endtask
+
+  // a write whose address phase is taken count hclk periods after block_hclk
+  task automatic write_after_block(input int count, input logic [13:0] addr, input logic [31:0] value);
+    #(block_hclk + HCLK_PERIOD * (count - 1) - 0.1 - $realtime);
+    u_ahb.write(addr, value);
+    block_write = u_ahb.address_time;
+    if (block_write - block_hclk > HCLK_PERIOD * count + 0.01)
+      fail($sformatf("write of 0x%04h came %.2f ns late", addr, block_write - block_hclk - HCLK_PERIOD * count));
+  endtask
+
+  task automatic wait_estimate(input int count_before, input int limit_cycles, input string what);
+    logic [31:0] data;
+    int start;
+    start = edge_count;
+    do
+      u_ahb.read(STATUS, data);
+    while (data[15:8] == 8'(count_before) && edge_count - start <= limit_cycles);
+    if (data[15:8] == 8'(count_before))
+      fail($sformatf("no estimate %s within %0d cycles", what, limit_cycles));
+    core_cycles(4);
+  endtask
+
+  function automatic logic [15:0] clamp_skew(input int value);
+    return 16'(value > SKEW_CLAMP ? SKEW_CLAMP : (value < -SKEW_CLAMP ? -SKEW_CLAMP : value));
+  endfunction
+
+  // One raw block of the tone case, whose estimate steps SKEW_A about 11,544 cycles after
+  // the block's last group (the FFT's 10,322 cycles, 1,216 to the estimate, two to the step
+  // and the capture path). A write whose address phase comes 4,723 hclk periods after
+  // block_hclk lands close to the step at offset 0, and each offset moves the block one
+  // cycle sooner against the write.
+  localparam int UPDATE_HCLK = 4723;
+  localparam int SHIFT_MIDDLE = 16;
+
+  // A change that the bank takes at edge E starts the weight calculation at E+1. Its done
+  // comes at start+4, +5 or +7 for 2, 3 or 4 terms, and meets a change taken one edge later.
+  localparam int CALC_EDGES = 2 + (TERMS == 2 ? 4 : (TERMS == 3 ? 5 : 7));
+
+  task automatic update_block(input int offset, input logic [13:0] addr, input logic [31:0] value,
+                              input bit with_write);
+    if (SHIFT_MIDDLE - offset < 1 || SHIFT_MIDDLE - offset > 2 * SHIFT_MIDDLE) begin
+      fail($sformatf("offset %0d is out of reach", offset));
+      return;
+    end
+    play_block(SHIFT_MIDDLE - offset, 256);
+
+    // the converter moves to the new clock before RATE_B is written
+    if (addr == RATE)
+      use_b = value[0];
+    if (with_write)
+      write_after_block(UPDATE_HCLK, addr, value);
+  endtask
+
+  task automatic set_up_update_blocks(input header_t header);
+    u_ahb.write(CTRL, 32'h0);
+    u_converter.stop();
+    u_ddc.kind = NONE;
+    u_ddc.strict = 1'b0;
+    u_converter.load({CASES, "tone_a.in.hex"}, header.groups);
+    u_ahb.write(BLOCKS, 32'd1);
+    u_ahb.write(GAIN, 32'd2);
+    u_ahb.write(REF_BIN, header.tone);
+    write_bank(SKEW_A, header.skew);
+    check_weights(header.weight, "the tone case's bank");
+    u_ahb.write(IRQ_STATUS, 32'h1F);
+    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | REF_MANUAL);
+  endtask
+
   // Gaps in adc_valid: outputs whose filter span meets a gap are invalid and zero.
   // The loop runs on hold meanwhile. No run of the case holds 256 valid groups, so every
   // capture block meets a gap and restarts, and no set can end; a set would end about
@@ -749,6 +892,7 @@ module tsc_tb;
     core_cycles(start + 12000 - edge_count);
     u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE from blocks that all meet a gap");
     test_exponent_set();
+    check_update_collisions();
   endtask
 
   // Two whole blocks in one set on raw capture, each a run of 256 valid groups after an
@@ -797,6 +941,108 @@ module tsc_tb;
     if (differing > 0)
       fail($sformatf("%0d AVG_POW words of the two-block set differ from the model", differing));
     u_ahb.write(CTRL, 32'h0);
+  endtask
+
+  // One update with a write of value to SKEW_A0 at offset, loaded at the next block start.
+  // The write lands before the step, which adds to it, or with the step or after it, and
+  // stands. The other channels take the step.
+  task automatic update_with_write(input int offset, input logic [15:0] value, input int step [4],
+                                   output bit wins);
+    logic [15:0] earlier [4];
+    logic [15:0] bank [4];
+    int count;
+    int waited;
+    read_bank(SKEW_A, earlier);
+    u_ahb.write(IRQ_STATUS, LOAD_DONE);
+    estimates_made(count);
+    update_block(offset, SKEW_A, {16'h0, value}, 1'b1);
+    wait_estimate(count, 13000, "from a raw block");
+    read_bank(SKEW_A, bank);
+    wins = bank[0] == value;
+    $display("update collisions: offset %0d, write address phase %.2f cycles after the last group, SKEW_A0 %0d, %0s",
+             offset, block_write - block_last, $signed(bank[0]), wins ? "the write stands" : "stepped");
+    if (!wins && bank[0] != clamp_skew($signed(value) + step[0]))
+      fail($sformatf("SKEW_A0 reads %0d after a write of %0d and a step of %0d", $signed(bank[0]),
+                     $signed(value), step[0]));
+    for (int k = 1; k < 4; k++)
+      if (bank[k] != clamp_skew($signed(earlier[k]) + step[k]))
+        fail($sformatf("SKEW_A%0d reads %0d, stepped from %0d by %0d", k, $signed(bank[k]),
+                       $signed(earlier[k]), step[k]));
+
+    play_block(1, 8);
+    wait_status(LOAD_DONE, 300, $sformatf("LOAD_DONE at the block start after offset %0d", offset), waited);
+    check_bank_weights(bank, $sformatf("the bank after a write at offset %0d", offset));
+  endtask
+
+  // A skew write and the loop's own update of SKEW_A, each landing as the weight calculation
+  // of the other ends. Raw blocks of the tone case all give the same estimate, so the loop
+  // steps the bank by the same amount each time, and a first block without a write gives
+  // that step. The write is then moved a cycle at a time to find the first offset at which
+  // it lands in the cycle of the step, and is made again CALC_EDGES cycles later and
+  // CALC_EDGES cycles sooner. Each update must load at the next block start, with both
+  // changes in the bank, and loads must go on afterwards.
+  task automatic check_update_collisions();
+    header_t header;
+    logic [15:0] bank [4];
+    int step [4];
+    int offset;
+    int last_before;
+    int first_win;
+    int count;
+    int waited;
+    bit wins;
+    read_header("tone_a", header);
+    check_model_weights();
+    set_up_update_blocks(header);
+
+    estimates_made(count);
+    update_block(0, SKEW_A, 32'h0, 1'b0);
+    wait_estimate(count, 13000, "from a raw block");
+    read_bank(SKEW_A, bank);
+    for (int k = 0; k < 4; k++)
+      step[k] = $signed(bank[k]) - $signed(header.skew[k]);
+    $display("update collisions: the loop steps SKEW_A by %0d %0d %0d %0d", step[0], step[1], step[2], step[3]);
+    if (step[0] == 0)
+      fail("the loop's update left SKEW_A0 as it was");
+    check_weights(header.weight, "an update waiting for a block start");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, 32'h0, "LOAD_DONE before the block start");
+    play_block(1, 8);
+    wait_status(LOAD_DONE, 300, "LOAD_DONE at the block start after an update", waited);
+    check_bank_weights(bank, "the stepped bank");
+
+    // the first offset at which the write lands with the step
+    offset = 0;
+    last_before = -100;
+    first_win = 100;
+    for (int i = 0; i < 8 && first_win != last_before + 1; i++) begin
+      update_with_write(offset, 16'(-20000 + 1000 * i), step, wins);
+      if (wins) begin
+        first_win = offset < first_win ? offset : first_win;
+        offset--;
+      end else begin
+        last_before = offset > last_before ? offset : last_before;
+        offset++;
+      end
+    end
+    if (first_win != last_before + 1) begin
+      fail("no offset found at which a skew write lands with the loop's step");
+      return;
+    end
+
+    // the write as the update's calculation ends, and the update as the write's ends
+    update_with_write(first_win + CALC_EDGES, 16'd9000, step, wins);
+    if (!wins)
+      fail($sformatf("the write at offset %0d did not stand", first_win + CALC_EDGES));
+    update_with_write(first_win - CALC_EDGES, 16'd9500, step, wins);
+    if (wins)
+      fail($sformatf("the write at offset %0d was not stepped", first_win - CALC_EDGES));
+
+    // later loads
+    u_ahb.write(CTRL, 32'h0);
+    u_ahb.write(IRQ_STATUS, LOAD_DONE);
+    write_bank(SKEW_A, header.skew);
+    check_weights(header.weight, "a write with LOOP_EN clear after the collisions");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, LOAD_DONE, "LOAD_DONE after a write with LOOP_EN clear");
   endtask
 
 
@@ -870,7 +1116,8 @@ module tsc_tb;
   endtask
 
   // Register map: reset values, every read-write field, read-only fields, W1C, ERROR
-  // responses, back-to-back transfers, the twiddle table against LOOP_EN, irq level.
+  // responses, back-to-back transfers, the twiddle table against LOOP_EN, irq level, and
+  // skew writes waiting for a block start when LOOP_EN is cleared.
   task automatic test_registers();
     header_t header;
     header_t mixed;
@@ -1087,6 +1334,23 @@ module tsc_tb;
     u_ddc.kind = IDENTITY;
     settle(400, "after the second switch");
     core_cycles(200);
+
+    // Skew writes waiting for a block start are loaded once LOOP_EN is cleared. The
+    // converter is stopped, so no block starts.
+    u_converter.stop();
+    u_ddc.kind = NONE;
+    u_ddc.strict = 1'b0;
+    core_cycles(32);
+    u_ahb.write(IRQ_STATUS, LOAD_DONE);
+    u_ahb.check(STATUS, 32'h8, 32'h0, "STATUS bit 3 after the second switch");
+    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | HOLD);
+    write_bank(SKEW_B, mixed.skew);
+    check_weights(zero, "skew writes waiting for a block start");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, 32'h0, "LOAD_DONE with skew writes waiting for a block start");
+    u_ahb.write(CTRL, 32'h0);
+    check_weights(mixed.weight, "skew writes once LOOP_EN is cleared");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, LOAD_DONE, "LOAD_DONE once LOOP_EN is cleared after skew writes");
+    u_ahb.check(STATUS, 32'h8, 32'h8, "STATUS bit 3 once LOOP_EN is cleared after skew writes");
   endtask
 
   // Core reset alone in mid-traffic: quiet outputs, ERROR on core registers, then reset
@@ -1280,9 +1544,98 @@ module tsc_tb;
     repeat (length) @(posedge hclk);
   endtask
 
+  // GAIN written or read, then at once a pipelined write whose data phase waits while the
+  // crossing ends the first access. hresetn is low at one hclk edge, the given number of
+  // cycles into that data phase, and the write must still complete in the core.
+  task automatic reset_behind_access(input logic first_write, input logic [31:0] gain, input logic [13:0] addr,
+                                     input logic [31:0] mask, input logic [31:0] value, input int cycles);
+    string what;
+    what = $sformatf("a write of 0x%04h behind a GAIN %0s, hresetn %0d cycles into its data phase", addr,
+                     first_write ? "write" : "read", cycles);
+    u_ahb.seq_write[0] = first_write;
+    u_ahb.seq_addr[0] = GAIN;
+    u_ahb.seq_size[0] = 3'd2;
+    u_ahb.seq_wdata[0] = gain;
+    u_ahb.seq_write[1] = 1'b1;
+    u_ahb.seq_addr[1] = addr;
+    u_ahb.seq_size[1] = 3'd2;
+    u_ahb.seq_wdata[1] = value;
+    u_ahb.seq_waits[1] = -1;
+    host_cycles(4);
+    fork
+      u_ahb.issue(2);
+      begin
+        wait (u_ahb.seq_waits[1] >= 0);
+        repeat (cycles)
+          @(posedge hclk);
+        #0.4;
+        if (hreadyout !== 1'b0)
+          fail({"hreadyout high at the reset edge, so the case did not happen, for ", what});
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #0.2;
+        hresetn = 1'b1;
+      end
+    join
+    if (!u_ahb.aborted)
+      fail({"the sequence was not cut by hresetn for ", what});
+    u_ahb.check(addr, mask, value, what);
+    if (first_write)
+      u_ahb.check(GAIN, 32'h7, gain, {"GAIN before ", what});
+  endtask
+
+  // A write of GAIN in flight when hresetn falls, a write of REF_BIN at once after the
+  // release, waiting behind it, and hresetn low again while it waits. Both must complete.
+  task automatic reset_twice(input logic [31:0] gain, input logic [31:0] value);
+    logic [31:0] data;
+    logic error;
+    u_ahb.seq_waits[0] = 0;
+    fork
+      u_ahb.access(1'b1, GAIN, 3'd2, gain, data, error);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        while (u_ahb.seq_waits[0] < 1)
+          @(posedge hclk);
+        #0.4;
+        hresetn = 1'b0;
+      end
+    join
+    if (!u_ahb.aborted)
+      fail("the GAIN write completed before hresetn fell");
+    #0.2;
+    hresetn = 1'b1;
+    u_ahb.seq_waits[0] = -1;
+    fork
+      u_ahb.access(1'b1, REF_BIN, 3'd2, value, data, error, 1'b1);
+      begin
+        wait (u_ahb.seq_waits[0] >= 0);
+        #0.2;
+        if (hreadyout !== 1'b0)
+          fail("the REF_BIN write did not wait behind the GAIN write");
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #0.2;
+        hresetn = 1'b1;
+      end
+    join
+    if (!u_ahb.aborted)
+      fail("the REF_BIN write completed before hresetn fell again");
+    u_ahb.check(GAIN, 32'h7, gain, "GAIN written across the first hresetn");
+    u_ahb.check(REF_BIN, 32'h1FF, value, "REF_BIN written behind it across the second hresetn");
+  endtask
+
+  task automatic resets_behind_accesses(input bit again);
+    reset_behind_access(1'b1, again ? 32'd4 : 32'd1, REF_BIN, 32'h1FF, again ? 32'h0D2 : 32'h043, 0);
+    reset_behind_access(1'b0, 32'd0, MARGIN, 32'h1F, again ? 32'd17 : 32'd11, 1);
+    reset_behind_access(1'b1, again ? 32'd7 : 32'd6, BLOCKS, 32'h7F, again ? 32'd23 : 32'd5, 2);
+    reset_behind_access(1'b0, 32'd0, REF_BIN, 32'h1FF, again ? 32'h15A : 32'h1A5, 3);
+    reset_twice(again ? 32'd0 : 32'd3, again ? 32'h0E1 : 32'h0C7);
+  endtask
+
   // AHB reset alone in mode B under load: the core and its stream go on, core writes in
   // flight complete, a read in flight is dropped, and a read in the first cycle after the
-  // release is served.
+  // release is served. In both modes, core writes waiting behind another access complete.
   task automatic test_ahb_reset();
     header_t header;
     header_t mixed;
@@ -1291,6 +1644,7 @@ module tsc_tb;
     read_header("func_b", header);
     read_header("regs_mixed", mixed);
 
+    resets_behind_accesses(1'b0);
     write_bank(SKEW_B, header.skew);
     u_ahb.write(GAIN, 32'd5);
     u_ahb.write(MARGIN, 32'd4);
@@ -1340,6 +1694,7 @@ module tsc_tb;
     hresetn = 1'b1;
     u_ahb.check(RATE, 32'h7, 32'h3, "RATE after the third hresetn");
     check_bank(SKEW_B, header.skew, "SKEW_B after the third hresetn");
+    resets_behind_accesses(1'b1);
     core_cycles(300);
   endtask
 
@@ -1650,6 +2005,8 @@ module tsc_tb;
     // each direction, follow it, to keep the others short.
     if (place != "capture" && place != "fft") begin
       check_bank(from_b ? SKEW_B : SKEW_A, old_bank, "old bank after the new mode's first set");
+      if (place == "load")
+        check_switch_at_update();
       return;
     end
     next_set(40000, set_edge);
@@ -1670,6 +2027,117 @@ module tsc_tb;
     core_cycles(100);
   endtask
 
+  // switches with adc_valid low and no timing checks
+  task automatic end_quiet_switch(input string what);
+    int waited;
+    wait_status(SWITCH_DONE, 2000, {"SWITCH_DONE ", what}, waited);
+    u_ahb.write(IRQ_STATUS, 32'h1F);
+  endtask
+
+  task automatic quiet_switch(input logic to_b, input string what);
+    u_converter.stop();
+    core_cycles(8);
+    use_b = to_b;
+    u_ahb.write(RATE, {31'h0, to_b});
+    end_quiet_switch(what);
+  endtask
+
+  // One raw block with RATE_B written at offset, then a switch back to mode A. Every switch
+  // must load the weights of the new mode's bank.
+  task automatic switch_trial(input int offset, input logic [15:0] bank_b [4], inout int step [4],
+                              inout bit have_step, output bit stepped);
+    logic [15:0] earlier [4];
+    logic [15:0] bank [4];
+    read_bank(SKEW_A, earlier);
+    update_block(offset, RATE, 32'h1, 1'b1);
+    end_quiet_switch($sformatf("after RATE_B at offset %0d", offset));
+    check_bank_weights(bank_b, $sformatf("bank B after RATE_B at offset %0d", offset));
+    read_bank(SKEW_A, bank);
+    stepped = bank != earlier;
+    $display("switch at the update: offset %0d, RATE write address phase %.2f cycles after the last group, SKEW_A0 %0d, %0s",
+             offset, block_write - block_last, $signed(bank[0]), stepped ? "stepped" : "not stepped");
+    if (stepped)
+      for (int k = 0; k < 4; k++) begin
+        if (have_step && bank[k] != clamp_skew($signed(earlier[k]) + step[k]))
+          fail($sformatf("SKEW_A%0d reads %0d, stepped from %0d by %0d before", k, $signed(bank[k]),
+                         $signed(earlier[k]), step[k]));
+        step[k] = $signed(bank[k]) - $signed(earlier[k]);
+      end
+    have_step |= stepped;
+
+    use_b = 1'b0;
+    u_ahb.write(RATE, 32'h0);
+    end_quiet_switch($sformatf("back to mode A after offset %0d", offset));
+    check_bank_weights(bank, $sformatf("bank A back from RATE_B at offset %0d", offset));
+  endtask
+
+  // Rate switches against the loop's own update of SKEW_A. An update stands when the bank
+  // takes it by W+2, since the abort at W+1 stops the next. The RATE write is moved a cycle
+  // at a time until the first offset at which the update stands is found. One cycle later
+  // the bank takes the update at W+1, and its weight calculation ends CALC_EDGES edges on,
+  // at W+7, where it meets the change of bank_load at N2 (W+6, taken one edge later). Then,
+  // with the loop's load waiting for a block start, clearing LOOP_EN must load the bank.
+  task automatic check_switch_at_update();
+    header_t header;
+    header_t other;
+    logic [15:0] earlier [4];
+    logic [15:0] bank [4];
+    int step [4];
+    int offset;
+    int last_kept;
+    int first_stepped;
+    int count;
+    bit have_step;
+    bit stepped;
+    read_header("tone_a", header);
+    read_header("regs_mixed", other);
+    check_model_weights();
+    u_ahb.write(CTRL, 32'h0);
+    u_ddc.kind = NONE;
+    u_ddc.strict = 1'b0;
+    quiet_switch(1'b0, "back to mode A");
+    write_bank(SKEW_B, other.skew);
+    set_up_update_blocks(header);
+
+    offset = -1;
+    last_kept = -100;
+    first_stepped = 100;
+    have_step = 1'b0;
+    for (int i = 0; i < 8 && first_stepped != last_kept + 1; i++) begin
+      switch_trial(offset, other.skew, step, have_step, stepped);
+      if (stepped) begin
+        first_stepped = offset < first_stepped ? offset : first_stepped;
+        offset--;
+      end else begin
+        last_kept = offset > last_kept ? offset : last_kept;
+        offset++;
+      end
+    end
+    if (first_stepped != last_kept + 1) begin
+      fail("no offset found at which the loop's update stands through a switch");
+      return;
+    end
+    switch_trial(first_stepped + 1, other.skew, step, have_step, stepped);
+    if (!stepped)
+      fail($sformatf("the update did not stand with RATE_B at offset %0d", first_stepped + 1));
+
+    // a step waiting for a block start when LOOP_EN is cleared
+    u_ahb.check(STATUS, 32'h8, 32'h0, "STATUS bit 3 after a switch");
+    read_bank(SKEW_A, earlier);
+    estimates_made(count);
+    play_block(1, 256);
+    wait_estimate(count, 13000, "from a raw block");
+    read_bank(SKEW_A, bank);
+    if (bank == earlier)
+      fail("the loop's update left SKEW_A as it was");
+    check_bank_weights(earlier, "a step waiting for a block start");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, 32'h0, "LOAD_DONE with a step waiting for a block start");
+    u_ahb.write(CTRL, CAPTURE_RAW | REF_MANUAL);
+    check_bank_weights(bank, "the stepped bank once LOOP_EN is cleared");
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, LOAD_DONE, "LOAD_DONE once LOOP_EN is cleared after a step");
+    u_ahb.check(STATUS, 32'h8, 32'h8, "STATUS bit 3 once LOOP_EN is cleared after a step");
+  endtask
+
   initial begin : main
     header_t reference;
     void'($value$plusargs("test=%s", test));
@@ -1679,7 +2147,7 @@ module tsc_tb;
     case (test)
       "workload": deadline = 60us;
       "func_b": deadline = 40us;
-      "gaps": deadline = 100us;
+      "gaps": deadline = 200us;
       "calibration": deadline = 300us;
       "registers": deadline = 60us;
       "core_reset": deadline = 60us;
