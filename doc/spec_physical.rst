@@ -181,16 +181,22 @@ own (``flow/cts.tcl``):
   that the mux drives no long wire, and runs straight to the mean position of
   the core's clock pins, with one more such buffer every 150 um and the last
   at that point. On the current floorplan that is two buffers over 111 um.
-  The trunk's wires between its buffers take a non-default rule of double
-  width and spacing on M4 to M7: at the default width the 111 um had
-  1.4 kohm and 19 fF, 27 ps of wire delay and an 80 ps slew at the centre
-  buffer, which made that buffer 7 ps slower and its fall 6 ps slower than
-  its rise (extracted, run ``2026-12-22-second-signoff``).
+  The trunk's wires between its buffers take a non-default rule of three
+  times the width and double spacing on M4 to M7: at the default width the
+  111 um had 1.4 kohm and 19 fF, 27 ps of wire delay and an 80 ps slew at the
+  centre buffer, which made that buffer 7 ps slower and its fall 6 ps slower
+  than its rise (extracted, run ``2026-12-22-second-signoff``). The width is
+  an odd multiple of the minimum because the kit's deck bars even multiples
+  on these layers (rules M4.W.3 to M7.W.3).
   The tree builder skips a net that one of its own buffer sizes drives, which
   is why the trunk takes a size that the tree does not use.
 * The tree builder then builds the core tree below the trunk's last net and
   the AHB tree below ``u_scan_mux_ahb``, both from SLVT buffers
   (``BUFx4`` to ``BUFx12f``), with clock wires estimated on M5.
+* Most AHB flops lie in the channel between two SRAMs, where the builder's
+  H-tree points fall on the SRAMs and legalisation pushes the buffers below
+  the SRAM row. Every AHB tree buffer below the root is moved to the middle
+  of its loads, the leaves first, before legalisation.
 * The SRAMs' clock pins leave the net before the tree is built, because the
   builder would give them a tree of their own and clock them well before the
   flops. Each then gets a ``BUFx12f_ASAP7_75t_SL`` of its own, fed from the

@@ -85,16 +85,18 @@ for {set i 0} {$i <= $steps} {incr i} {
 set_dont_touch $mux_cells
 set tap_net $net_name
 
-# The trunk's wires take double width and spacing. At the default width the
-# 111 um from the mux to the centre had 1.4 kohm and 19 fF: 27 ps of wire
-# delay, and an 80 ps slew at the centre buffer, which made that buffer 7 ps
-# slower and its fall 6 ps slower than its rise (record of the clock tree's
-# stages, second sign-off run). Half the resistance shortens both.
-create_ndr -name trunk_wide -width {M1:M3 *1 M4:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+# The trunk's wires take three times the width and double spacing. At the
+# default width the 111 um from the mux to the centre had 1.4 kohm and 19 fF:
+# 27 ps of wire delay, and an 80 ps slew at the centre buffer, which made that
+# buffer 7 ps slower and its fall 6 ps slower than its rise (record of the
+# clock tree's stages, second sign-off run). Less resistance shortens both.
+# Double width would break the deck's W.3 rules on M4 to M7, which bar even
+# multiples of the minimum width.
+create_ndr -name trunk_wide -width {M1:M3 *1 M4:M7 *3} -spacing {M1:M3 *1 M4:M7 *2}
 foreach inst [lrange $trunk 0 end-1] {
   set net [[$inst findITerm Y] getNet]
   assign_ndr -ndr trunk_wide -net [$net getName]
-  puts "cts: [$net getName] routed at double width and spacing"
+  puts "cts: [$net getName] routed at three times the width and double spacing"
 }
 detailed_placement
 foreach inst $trunk {
@@ -104,6 +106,43 @@ foreach inst $trunk {
 # trees below the tap and the AHB clock
 clock_tree_synthesis -clk_nets [list $tap_net [$ahb_net getName]] \
   -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable
+
+# AHB tree beside the SRAMs
+# Most AHB flops lie in the channel between two SRAMs. The tree builder puts
+# buffers at H-tree points on the SRAMs, and legalisation pushed them below
+# the SRAM row, up to 56 um from their flops and 93 ps of clock slew at TT.
+# Every buffer below the root moves to the middle of its loads, the leaves
+# first, and the root stays by the mux.
+set ahb_tree {}
+set frontier [list $ahb_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+        lappend ahb_tree $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst [lreverse [lrange $ahb_tree 1 end]] {
+  set output [$inst findITerm Y]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach pin [[$output getNet] getITerms] {
+    if {$pin eq $output} continue
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+}
+puts "cts: [expr {[llength $ahb_tree] - 1}] buffers of the AHB tree moved to their loads"
 
 # SRAMs on the register tree
 # Each SRAM gets a buffer of its own, fed from the net that feeds the nearest
