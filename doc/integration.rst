@@ -10,8 +10,8 @@ slave and ``irq`` sit on the north edge on M5. The full port list and the
 register map are in the interface specification, sections Ports and
 Registers.
 
-The figures below come from the release run ``2026-12-23-release``, whose
-sign-off command passed, unless a line names another run.
+The figures below come from the release run ``2026-12-24-release-1.2``,
+whose sign-off command passed, unless a line names another run.
 
 Clocks
 ------
@@ -46,11 +46,11 @@ under Port budgets).
 These budgets count from the mean arrival of the core clock at the block's
 port registers, not from the clock pin, and that arrival lies behind the pin
 by the block's tree. The core tree's insertion (its latest sink) was
-328.8 ps in mode A and 324.7 ps in mode B at SS, and 220.1 and 217.5 ps at
+329.1 ps in mode A and 325.4 ps in mode B at SS, and 222.8 and 220.5 ps at
 FF. The chip must clock the converter and the DDC so that their offset from
 the block's port registers, with the wires, stays within the budgets. The
 timing models carry the insertion, and a chip-level timing run sees it.
-Output hold at the DDC ports had 44.9 ps to spare at FF in both rate modes
+Output hold at the DDC ports had 47.6 ps to spare at FF in both rate modes
 (closure note, Port paths).
 
 Rate switch
@@ -83,9 +83,9 @@ groups of the first 11 edges on the new source and then sets
 ``INTERRUPTED``. Once ``adc_valid`` rises, the first corrected group reaches
 the DDC 15 cycles after the first valid group is taken (``LATENCY`` of 12 and
 the three groups after it in its filter span). In the rate-switch simulation
-of run ``2026-12-23-uninterrupted-signoff``, whose switches follow the order
-above, output came back at most 52 cycles after the first edge of the new
-clock, and at most 51 on the routed netlist with SDF delays.
+of run ``2026-12-24-release-1.2``, whose switches follow the order above,
+output came back at most 52 cycles after the first edge of the new clock,
+and at most 51 on the routed netlist with SDF delays.
 
 Resets and boot
 ---------------
@@ -151,10 +151,10 @@ stitch order to ``scan_chains.txt`` in the build folder.
 chain    domain  flops
 =======  ======  ==================
 0 to 6   core    791 or 792 each
-7        AHB     100
+7        AHB     146
 =======  ======  ==================
 
-Chain 0 held 792 flops, and the eight chains 5,642 in all. ASAP7's ``SDFH``
+Chain 0 held 792 flops, and the eight chains 5,688 in all. ASAP7's ``SDFH``
 has only an inverted output. Every stage therefore inverts, and a chain of
 odd length returns the complement of what was shifted in. The flops of the
 clock mux and of the reset synchronisers are on no chain. The scan flush
@@ -217,7 +217,7 @@ VSS    x = 50 + 50i,            8 (x 50 to 200, y 50 and 100)
        y = 50 + 50j
 =====  =======================  ==========================================
 
-With those bumps the static drop was 1.43% on VDD and 2.17% on VSS against
+With those bumps the static drop was 1.43% on VDD and 2.16% on VSS against
 3% for each rail, at 94.5 mW in the workload. That limit covers the path from
 bump to cell, and the drop from the chip's supply to the bumps adds to it.
 The SRAMs' power was taken as 6 mW for each 256x64 and 3 mW for the 256x32.
@@ -254,8 +254,8 @@ Hand-off views
 ``make views`` writes every view into ``build/flow/views/``, or into
 ``views/`` under the folder that ``BUILD=build/NAME`` names. It depends on the
 GDS, and in an empty build folder it runs the whole flow from synthesis first.
-The views of release 1.0 were written by ``make signoff`` in run
-``2026-12-23-release``, which builds them first.
+The views of release 1.2 were written by ``make signoff`` in run
+``2026-12-24-release-1.2``, which builds them first.
 
 .. list-table::
    :header-rows: 1

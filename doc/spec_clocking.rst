@@ -31,7 +31,7 @@ Glitch-free mux
 ``tsc_clock_mux`` gates each source with a kit ICG and joins the two gated
 clocks in a NOR, whose output the core's scan mux, an OAI22, inverts back. Each gate's enable is the second of two flip-flops clocked by that
 gate's own source, and each side asks to open only while the other side's
-enable is low. In release 1.0 every cell on the clock path is an SLVT kit cell instantiated
+enable is low. Every cell on the clock path is an SLVT kit cell instantiated
 by name, so synthesis keeps it as written and the constraints can find it.
 The flow must not resize these cells or swap their threshold.
 
@@ -56,22 +56,15 @@ instance                                       cell                       job
 ``u_clock_mux/u_sync_b/stage1``, ``stage2``    flip-flops on ``clk_b``    enable of the ``clk_b`` gate (``open_b``)
 =============================================  =========================  ===================================================
 
-Release 1.1 changes two cells on the ``clk_a`` path by an ECO on the
-released layout (run record Clock mux balance ECO). The port buffer of
-``clk_a`` becomes a ``BUFx3_ASAP7_75t_SL`` and the join a
-``NOR2x1_ASAP7_75t_L``. The table of that record gives each stage's rise and
-fall. With release 1.0's cells, the buffer's fall was 2.6 ps slower than its
-rise at SS but only 0.1 ps at FF, while the NOR and the OAI22 passed the
-source's rising edge more slowly at both corners, so no single cell could
-cancel the total. The smaller buffer
-and the weaker LVT NOR shift the balance by different amounts at SS and at
-FF, and together they bring the two edges of ``clk_a`` to the mux output
-within 0.12 ps of each other at SS and under 0.01 ps at FF, where release 1.0
-left 2.4 and 1.3 ps. The ``clk_b`` side is not balanced, since its half
-period of 667 ps leaves room for a few picoseconds of distortion (2.2 ps at
-SS with the new join). The join is now the one LVT cell between the clock pins and the
-tree root, which costs nothing in insertion here, because the smaller port
-buffer and the lighter load on the gate make up for it.
+The port buffer's fall is 2.6 ps slower than its rise at SS but only 0.1 ps
+at FF, while the NOR and the OAI22 pass the source's rising edge more slowly
+at both corners, so no single cell can cancel the total. The high phase of
+``clk_a`` at the mux output is 2.4 ps short at SS and 1.3 ps at FF. An ECO on
+release 1.0's layout with a ``BUFx3_ASAP7_75t_SL`` port buffer and a
+``NOR2x1_ASAP7_75t_L`` join brought the two edges within 0.12 ps of each
+other at SS (run record Clock mux balance ECO). Release 1.2 is a new layout
+and keeps the cells in the table. The ``clk_b`` side is not balanced, since
+its half period of 667 ps leaves room for a few picoseconds of distortion.
 
 The requests are
 

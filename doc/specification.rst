@@ -11,7 +11,7 @@ uses. A 32-bit AHB-Lite slave on the fabric clock configures the block and
 reads its results.
 
 The block is one flat level, ``tsc``, in ASAP7 with eight SRAM macros, and
-its released layout has 69,154 placed standard cells. It closes at 1.0 GHz
+its released layout has 69,065 placed standard cells. It closes at 1.0 GHz
 from ``clk_a`` and at 750 MHz from ``clk_b`` on one layout and one clock
 tree. The port list, the register map and every behaviour that a testbench
 checks are in the interface specification, sections Ports and Registers.

@@ -185,3 +185,25 @@ count standard cells without taps and fill.
      - not run (incremental)
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-24-mended-rtl``
+     - ``e6e300d`` to ``34c2073``, working tree
+     - sign-off (SIGNOFF FAIL: clock slew in the AHB domain, M4.W.3 on the trunk)
+     - 2
+     - 65,745 synthesised, 69,101 placed
+     - +25.7 / +349.0 / +335.8 (sign-off, extracted)
+     - 0
+     - +8.6 ps (func_a and func_b), +8.4 ps (shift), at FF
+     - 0 at global route
+     - 0 router markers; 2 DRC markers of M4.W.3
+     - die 217.944 x 136.080
+   * - ``2026-12-24-release-1.2``
+     - ``919ffc2``, from a fresh clone, one uninterrupted ``make signoff``
+     - sign-off (SIGNOFF PASS, every own script run; release 1.2)
+     - 2
+     - 65,745 synthesised, 69,065 placed
+     - +28.1 / +351.4 / +338.9 (sign-off, extracted)
+     - 0
+     - +8.0 ps (func_a, func_b and shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080

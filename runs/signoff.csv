@@ -3,19 +3,19 @@ tsc,bench_latency_cycles,12
 tsc,bench_samples_per_cycle,4
 tsc,bench_steady_end_ns,10005.5
 tsc,bench_steady_start_ns,569.5
-tsc,cell_area_um2,8806.76
+tsc,cell_area_um2,8803.35
 tsc,core_area_um2,28147.1
 tsc,die_area_um2,29657.8
 tsc,excepted_endpoints,436
 tsc,exceptions,27
-tsc,hold_slack_ns,0.0026
+tsc,hold_slack_ns,0.00803
 tsc,max_delays_ns,2.3333
 tsc,period_ns,1
-tsc,power_mw,94.5374
-tsc,setup_slack_ns,0.021347
-tsc,synth_cells,65803
-tsc,timed_endpoints,35894
-tsc,wire_length_um,349656
+tsc,power_mw,94.496
+tsc,setup_slack_ns,0.028115
+tsc,synth_cells,65737
+tsc,timed_endpoints,36170
+tsc,wire_length_um,347763
 tsc_eco,bench_latency_cycles,12
 tsc_eco,bench_samples_per_cycle,4
 tsc_eco,bench_steady_end_ns,10005.5
