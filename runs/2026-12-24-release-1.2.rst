@@ -120,6 +120,25 @@ The mux path is the same set of cells as in release 1.0 and gives the same
 phase to 0.1 ps. The ECO that brought it to 499.8 ps was made on release
 1.0's layout and is not carried to this one.
 
+Release bars
+------------
+
+``signoff run signoff/tsc.toml --release -D flow=build/flow --out
+build/signoff_release -j 8`` then ran in the same clone on this build, from
+07:43 to 07:57, beside ``make closure-report``. It judged every check again
+and compared the build's figures with the ``runs/signoff.csv`` that the run
+had recorded:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The listed miss ``switch_netlist`` is the project's own row and did not
+enter the verdict. ``make closure-report`` on the same database gave the
+closure note's figures, and its whole-design slack equals the sign-off
+command's in every mode and corner.
+
 What it shows and what it does not
 ----------------------------------
 

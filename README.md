@@ -25,8 +25,9 @@ red.
 **Status: release 1.2 signed off.**
 Release 1.2 (tag `v1.2`) is a new layout of the RTL with three mends, signed
 off in run `2026-12-24-release-1.2`: one uninterrupted `make signoff` of
-commit `919ffc2` in a fresh clone, eight threads. Every figure below for
-release 1.2 comes from that run. Release 1.0 (tag `v1.0`) is the last
+commit `919ffc2` in a fresh clone, eight threads, followed by the release
+bars (`signoff run --release`, `SIGNOFF PASS tsc: 29 passed`) on the same
+build. Every figure below for release 1.2 comes from that run. Release 1.0 (tag `v1.0`) is the last
 release before it; its figures come from `2026-12-23-uninterrupted-signoff`.
 The clock mux balance ECO (release 1.1) was built and signed off only on a
 development build of release 1.0's database and never had a release run or
@@ -122,7 +123,9 @@ Open:
   the mended RTL, +28.1 ps in release 1.2. Hold at FF is +8.0 ps in every
   mode, on the averager's write data into its power SRAM.
 - The testbench's two offset searches (`test=gaps` and `test=switch_ab
-  +at=load`) are written out twice with small differences.
+  +at=load`) are written out twice with small differences, and the ECO's
+  routing script (`eco/mux_eco.tcl`) repeats the retry and marker checks of
+  `flow/eco.tcl`; it stays as it ran at `164480c`.
 
 ## Using the repository
 
