@@ -146,7 +146,7 @@ and buffer for slack), and then side by side the constraint, macro and
 supply checks of each mode, `signoff run --early` on the stitched database
 and the project's floorplan check. A clean clone with an empty HOME passed
 it in 8.5 minutes at commit `919ffc2`, beside the release run's detailed
-routing.
+routing, and in 6 minutes at `814af8a` on an otherwise idle machine.
 
 Other targets:
 
