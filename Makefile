@@ -16,7 +16,7 @@ MODES := func_a func_b shift
 # The flow repairs and places in the main mode.
 export SIGNOFF_MODE := func_a
 
-.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan check-floorplan check-clock-tree timing early clean-flow FORCE
+.PHONY: synth floorplan place route views closure-report ci-flow ci-early ci-floorplan ci-eco check-floorplan check-clock-tree timing early clean-flow FORCE
 FORCE:
 
 # A stage that fails leaves no output behind that a later make would take as built.
@@ -165,6 +165,62 @@ endef
 views: $(BUILD)/6_final.gds
 	$(call write_views,$(BUILD))
 
+# Release 1.3: the clock mux ECO on the routed database of the flow above,
+# in a folder of its own. The RTL patches apply to a copy, whose synthesis
+# is what equivalence compares the ECO's netlist with. The ECO routes on
+# threads of its own count, since nothing else runs beside it.
+ECO_BUILD ?= build/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_THREADS := 12
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst $(CURDIR)/rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
+
+.PHONY: eco eco-views
+eco: eco-views
+
+# patched RTL and bench, with the cell models of the bench
+$(ECO_STAMPS)/rtl: $(wildcard rtl/* tb/*.sv tb/models/*) $(ECO_PATCHES) FORCE
+	@$(stamp)
+
+# The patches name their files rtl/... and tb/..., so they apply in the ECO
+# folder. A patch that fails takes the copy with it, since make keeps a
+# directory that its recipe left behind.
+$(ECO_BUILD)/rtl: $(ECO_STAMPS)/rtl
+	rm -rf $@ $(ECO_BUILD)/tb
+	cp -r rtl tb $(ECO_BUILD)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "patch: $$patch"; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_BUILD) -i $$patch \
+	    || { rm -rf $@ $(ECO_BUILD)/tb; exit 1; }; \
+	done
+
+$(ECO_RTL_FILES): $(ECO_BUILD)/rtl ;
+
+$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl
+	sed -e 's|"rtl/|"$(ECO_BUILD)/rtl/|' -e 's|"tb/|"$(ECO_BUILD)/tb/|' design.json > $@
+
+$(eval $(call synthesis,$(ECO_BUILD),$(ECO_RTL_FILES),'VERILOG_FILES=$(ECO_RTL_FILES)'))
+
+# new cell sizes and pin orders on the released database, legalised and
+# routed in place
+$(ECO_STAMPS)/eco: eco/run_eco.sh eco/mux_eco.tcl eco/mux_cells.tcl $(LATE) $(BUILD)/6_final.odb FORCE
+	@$(stamp)
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/eco
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	OPENROAD='openroad -threads $(ECO_THREADS) -no_init -exit' LOGS=$(ECO_LOGS) REPORT_DIR=$(ECO_BUILD)/reports \
+	  eco/run_eco.sh $(BUILD)/6_final.odb $@
+
+$(eval $(call finish,$(ECO_BUILD),$(ECO_BUILD)/5_eco.odb))
+
+# The GDS merge runs in the ORFS folder of the ECO's synthesis, which that
+# synthesis empties first.
+$(ECO_BUILD)/6_final.odb: | $(ECO_BUILD)/1_synth.v
+
+eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.json
+	$(call write_views,$(ECO_BUILD))
+
 # placed timing in every mode
 timing: $(BUILD)/3_placed.odb
 	@mkdir -p $(REPORTS)
@@ -236,50 +292,66 @@ reset-sim:
 scan-flush: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/run_scan_flush --db $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
 
-picture: $(BUILD)/6_final.odb
+# the released layout, the ECO's
+picture: $(ECO_BUILD)/6_final.odb
 	openroad -python -exit scripts/layout_picture.py $< doc/images/tsc_routed.png
 
-# where each mode closed: worst setup and hold slack by path class, each mode
-# at the slow and the fast corner in a session of its own, side by side
-closure-report: $(BUILD)/6_final.odb
-	@mkdir -p $(REPORTS)
+# where each mode of the released layout, the ECO's, closed: worst setup and
+# hold slack by path class, each mode at the slow and the fast corner in a
+# session of its own, side by side
+closure-report: $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(ECO_BUILD)/reports
 	for mode in $(MODES); do \
 	  for corner in slow fast; do \
-	    INPUT=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef SIGNOFF_MODE=$$mode CORNER=$$corner \
-	      openroad -threads 1 -no_init -exit scripts/report_closure.tcl > $(REPORTS)/closure_$${mode}_$$corner.txt 2>&1 & \
+	    INPUT=$(ECO_BUILD)/6_final.odb SPEF=$(ECO_BUILD)/6_final.spef SIGNOFF_MODE=$$mode CORNER=$$corner \
+	      openroad -threads 1 -no_init -exit scripts/report_closure.tcl > $(ECO_BUILD)/reports/closure_$${mode}_$$corner.txt 2>&1 & \
 	  done; \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for mode in $(MODES); do for corner in slow fast; do \
-	  grep -q 'whole design' $(REPORTS)/closure_$${mode}_$$corner.txt || { echo "closure-report: $$mode $$corner did not finish"; status=1; }; \
-	  grep '^closure:' $(REPORTS)/closure_$${mode}_$$corner.txt; \
+	  grep -q 'whole design' $(ECO_BUILD)/reports/closure_$${mode}_$$corner.txt || { echo "closure-report: $$mode $$corner did not finish"; status=1; }; \
+	  grep '^closure:' $(ECO_BUILD)/reports/closure_$${mode}_$$corner.txt; \
 	done; done; \
 	exit $$status
 
-# Sign-off: the flow to GDS and the hand-off views, the signoff command, and
-# the project's own scripts. Every part runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
+# Sign-off of release 1.3: the flow to GDS, the clock mux ECO on its routed
+# database and the ECO's hand-off views, the signoff command, and the
+# project's own scripts on the ECO. Every part runs, and any failure fails
+# the target. SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
 # The own scripts are called through a variable, so that make -n lists them
 # and does not run them.
 # The netlist switch simulation exits with 3 when it missed only the phase
-# limit. Such a miss leaves the status alone if signoff/pending lists it, as
-# a pending row does for the sign-off command; any other failure fails the
-# target.
+# limit, and signoff/pending lists that miss with no phase below the figure
+# that the list gives. Such a miss leaves the status alone, as a pending row
+# does for the sign-off command; any other failure fails the target.
 submake = $(MAKE)
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: eco-views
 	status=0; \
-	signoff run signoff/tsc.toml -D flow=$(BUILD) --out build/signoff -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for goal in scan-flush reset-sim switch-sim; do $(submake) $$goal || status=1; done; \
-	netlist=0; SWITCH_BUILD=$(BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist --db $(BUILD)/6_final.odb || netlist=$$?; \
+	signoff run signoff/tsc_eco.toml -D flow=$(BUILD) -D eco=$(ECO_BUILD) --out build/signoff -j $(THREADS) \
+	  $(SIGNOFF_ARGS) || status=1; \
+	for goal in eco-scan-flush eco-reset-sim eco-switch-sim; do $(submake) $$goal || status=1; done; \
+	netlist=0; SWITCH_BUILD=$(ECO_BUILD)/switch_netlist $(PYTHON) scripts/run_switch_netlist \
+	  --db $(ECO_BUILD)/6_final.odb --pending signoff/pending || netlist=$$?; \
 	case $$netlist in \
 	  0) ;; \
-	  3) grep -q '^switch_netlist ' signoff/pending && echo "switch_netlist: failed, listed in signoff/pending" || status=1 ;; \
+	  3) echo "switch_netlist: failed, listed in signoff/pending" ;; \
 	  *) status=1 ;; \
 	esac; \
-	$(submake) check-clock-tree || status=1; \
-	$(submake) check-floorplan DB=$(BUILD)/6_final.odb LEF=$(BUILD)/views/tsc.lef || status=1; \
+	$(submake) check-clock-tree CTS_DB=$(ECO_BUILD)/6_final.odb CTS_SPEF=$(ECO_BUILD)/6_final.spef || status=1; \
+	$(submake) check-floorplan DB=$(ECO_BUILD)/6_final.odb LEF=$(ECO_BUILD)/views/tsc.lef || status=1; \
 	exit $$status
+
+# the own simulations on the ECO, whose scan chains are those of the flow
+.PHONY: eco-scan-flush eco-reset-sim eco-switch-sim
+eco-scan-flush: $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/run_scan_flush --db $(ECO_BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+
+eco-reset-sim: $(ECO_BUILD)/design.json
+	RESET_BUILD=$(ECO_BUILD)/reset $(PYTHON) scripts/run_reset_sim --design $(ECO_BUILD)/design.json
+
+eco-switch-sim: $(ECO_BUILD)/design.json
+	SWITCH_BUILD=$(ECO_BUILD)/switch $(PYTHON) scripts/run_switch_sim --design $(ECO_BUILD)/design.json
 
 # CI: the bench runs beside synthesis, which takes one core, and the checks
 # of the three modes, early sign-off and the floorplan check run side by side
@@ -295,10 +367,15 @@ ci:
 	wait $$bench || status=1; \
 	cat $(CI_LOGS)/bench.log; \
 	exit $$status
-	$(MAKE) -j 6 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan
+	$(MAKE) -j 6 --output-sync=target BUILD=$(CI_BUILD) ci-flow ci-early ci-floorplan ci-eco
 
 ci-early:
 	$(MAKE) early EARLY_DB=$(BUILD)/3_scan.odb THREADS=6
 
 ci-floorplan:
 	$(MAKE) check-floorplan DB=$(BUILD)/3_scan.odb THREADS=1
+
+# The ECO's patches must apply, and its design file must name what they give.
+ci-eco:
+	$(MAKE) ECO_BUILD=build/ci_eco build/ci_eco/design.json
+	signoff run signoff/tsc_eco.toml -D eco=build/ci_eco --only lock,design --out build/signoff_ci_eco -j 2

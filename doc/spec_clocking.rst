@@ -31,40 +31,39 @@ Glitch-free mux
 ``tsc_clock_mux`` gates each source with a kit ICG and joins the two gated
 clocks in a NOR, whose output the core's scan mux, an OAI22, inverts back. Each gate's enable is the second of two flip-flops clocked by that
 gate's own source, and each side asks to open only while the other side's
-enable is low. Every cell on the clock path is an SLVT kit cell instantiated
+enable is low. Every cell on the clock path is a kit cell instantiated
 by name, so synthesis keeps it as written and the constraints can find it.
 The flow must not resize these cells or swap their threshold.
 
 The join and the core's scan mux are inverting, so each edge of the source
 passes one rising and one falling output on its way to the tree, and their
-rise and fall delays nearly cancel. From the port buffer to the mux output
-the kit's Liberty gives a fall 1.3 ps faster than the rise at SS, 1.2 ps at
-TT and 1.5 ps at FF, where an OR and an AO22 gave a fall 12.5, 5.9 and
-2.7 ps slower (design review R8, duty-cycle distortion). The scan clock
-passes an inverter ahead of the OAI22.
+rise and fall delays nearly cancel, where an OR and an AO22 left the fall
+12.5 ps slower than the rise at SS (design review R8, duty-cycle
+distortion). The scan clock passes an inverter ahead of the OAI22.
 
 =============================================  =========================  ===================================================
 instance                                       cell                       job
 =============================================  =========================  ===================================================
 ``u_clock_mux/u_gate_a/u_icg``                 ``ICGx1_ASAP7_75t_SL``     gates ``clk_a``
 ``u_clock_mux/u_gate_b/u_icg``                 ``ICGx1_ASAP7_75t_SL``     gates ``clk_b``
-``u_clock_mux/u_join``                         ``NOR2x2_ASAP7_75t_SL``    joins the gated clocks, inverted
+``u_clock_mux/u_join``                         ``NOR2x1_ASAP7_75t_R``     joins the gated clocks, inverted; ``gated_a`` on pin B
 ``u_clock_mux/u_scan_inv``                     ``INVx2_ASAP7_75t_SL``     inverts ``scan_clk`` for the core's scan mux
-``u_clock_mux/u_scan_mux_core``                ``OAI22x1_ASAP7_75t_SL``   ``scan_clk`` or the source, root of the core tree
+``u_clock_mux/u_scan_mux_core``                ``OAI22x1_ASAP7_75t_SL``   ``scan_clk`` or the source (pin A2), root of the core tree
 ``u_clock_mux/u_scan_mux_ahb``                 ``AO22x2_ASAP7_75t_SL``    ``scan_clk`` or ``hclk``, root of the AHB tree
 ``u_clock_mux/u_sync_a/stage1``, ``stage2``    flip-flops on ``clk_a``    enable of the ``clk_a`` gate (``open_a``)
 ``u_clock_mux/u_sync_b/stage1``, ``stage2``    flip-flops on ``clk_b``    enable of the ``clk_b`` gate (``open_b``)
 =============================================  =========================  ===================================================
 
-The port buffer's fall is 2.6 ps slower than its rise at SS but only 0.1 ps
-at FF, while the NOR and the OAI22 pass the source's rising edge more slowly
-at both corners, so no single cell can cancel the total. The high phase of
-``clk_a`` at the mux output is 2.4 ps short at SS and 1.3 ps at FF. An ECO on
-release 1.0's layout with a ``BUFx3_ASAP7_75t_SL`` port buffer and a
-``NOR2x1_ASAP7_75t_L`` join brought the two edges within 0.12 ps of each
-other at SS (run record Clock mux balance ECO). Release 1.2 is a new layout
-and keeps the cells in the table. The ``clk_b`` side is not balanced, since
-its half period of 667 ps leaves room for a few picoseconds of distortion.
+The join's size and threshold, the pins that the clock takes and the
+``clk_a`` port buffer (``BUFx2_ASAP7_75t_L``) are those of the clock mux
+ECO of release 1.3, which chose them on the routed layout of release 1.2 so
+that the two edges of ``clk_a`` reach the mux output at nearly the same time.
+The frozen RTL keeps release 1.2's ``NOR2x2_ASAP7_75t_SL`` with ``gated_a`` on
+pin A and the source on the OAI22's pin A1, and the ECO's patch in ``eco/``
+changes its copy to the cells above. What is left of the difference is in
+the verification document, section Rate-switch simulation. The ``clk_b``
+side is not balanced, since its half period of 667 ps leaves room
+for a few picoseconds of distortion.
 
 The requests are
 

@@ -152,9 +152,11 @@ Clocks
 The clock mux (see section Clocks and modes) sits at the west edge just above
 the keep-out, next to the clock pins: the floorplan places its 22 cells on the
 first two full rows there, from (3.24, 47.52) um, and fixes them, since global
-placement otherwise pulls them 60 um north towards the AHB registers. Each clock port gets an SLVT
-``BUFx4_ASAP7_75t_SL`` port buffer, and the mux cells are kept as written:
-the flow neither resizes them nor swaps their threshold. The output of
+placement otherwise pulls them 60 um north towards the AHB registers. The flow gives each clock port an SLVT
+``BUFx4_ASAP7_75t_SL`` port buffer, and keeps the mux cells as written:
+it neither resizes them nor swaps their threshold. The clock mux ECO of
+release 1.3 then gives the ``clk_a`` port buffer and the join other cells
+(section Clocks and modes). The output of
 ``u_scan_mux_core`` is the root of the core tree and the output of
 ``u_scan_mux_ahb`` the root of the AHB tree. The tree is built in mode A, so
 the ``clk_b`` path to the mux must match the ``clk_a`` path by placement and

@@ -412,7 +412,16 @@ before, that no group from the other clock is taken with ``adc_valid``
 high, that ``gated_a`` and ``gated_b`` are never high together and that
 output resumes within 64 cycles. It measures every high and low phase at
 ``u_clock_mux/u_scan_mux_core`` pin ``Y``, and the script reports each
-phase under 500 ps as a miss with its figure and exits with code 1.
+phase under 500 ps as a miss with its figure. A run whose only fault is such
+a miss exits with code 3, and any other fault with code 1. Given
+``--pending signoff/pending``, as ``make signoff`` gives it, the script
+takes a phase miss as the listed one, with code 3, only if the list's
+``switch_netlist`` row gives the shortest phase reached as ``N ps at SS
+(N ps at FF)`` and no corner's shortest phase, at the 0.1 ps that the
+figures are given in, lies below the row's figure for that corner. A miss
+below the listed figure, a miss with no row, or a row without the two
+figures exits with code 1, so a layout that falls below the best figure
+reached fails sign-off.
 
 .. code-block:: sh
 

@@ -57,7 +57,8 @@ def spef_variant(source, target, nor_order, oai_order):
 def session(job):
     corner, nor_order, oai_order, spef, choices, log = job
     environment = dict(os.environ, CORNER=corner, NOR_ORDER=nor_order, OAI_ORDER=oai_order, SPEF=str(spef),
-                       CHOICES=str(choices), INPUT=str(ARGS.db))
+                       CHOICES=str(choices), INPUT=str(ARGS.db),
+                       DATABASE_OAI_ORDER=ARGS.order[1] if ARGS.order else "A1")
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                str(ROOT / "eco" / "balance.tcl")]
     try:
@@ -95,6 +96,9 @@ def main():
     parser.add_argument("--keep", type=int, default=30, help="combinations of each order timed in full")
     parser.add_argument("--cells", nargs=4, metavar=("BUFFER", "GATE", "NOR", "OAI22"),
                         help="the database's cells, whose threshold flavours alone are tried")
+    parser.add_argument("--order", nargs=2, metavar=("NOR_PIN", "OAI22_PIN"),
+                        help="the database's own pin order, if not A A1: only that order is timed, on the "
+                             "database's parasitics")
     ARGS = parser.parse_args()
     global BUFFERS, GATES, NORS, OAIS, BASELINE
     if ARGS.cells:
@@ -106,9 +110,17 @@ def main():
             fail(f"{path} is missing")
     ARGS.out.mkdir(parents=True, exist_ok=True)
 
-    orders = list(itertools.product(NOR_RENAMES, OAI_RENAMES))
+    # The renames take the parasitics from a database in the order A A1 to
+    # another order, so a database in another order is timed in its own.
     spefs = {}
+    if ARGS.order:
+        orders = [tuple(ARGS.order)]
+        spefs[orders[0]] = ARGS.spef
+    else:
+        orders = list(itertools.product(NOR_RENAMES, OAI_RENAMES))
     for nor_order, oai_order in orders:
+        if (nor_order, oai_order) in spefs:
+            continue
         spefs[nor_order, oai_order] = ARGS.out / f"nor_{nor_order}_oai_{oai_order}.spef"
         if not spefs[nor_order, oai_order].exists():
             spef_variant(ARGS.spef, spefs[nor_order, oai_order], nor_order, oai_order)
@@ -179,7 +191,7 @@ def main():
             table.write(line + "\n")
             if number < 25:
                 print(line)
-    base = [first[corner, "A", "A1"][BASELINE] for corner in CORNERS]
+    base = [first[(corner,) + orders[0]][BASELINE] for corner in CORNERS]
     print("database: " + " ".join(f"{corner} {offset:+.3f} ps" for corner, offset in zip(CORNERS, base)))
 
 

@@ -49,8 +49,10 @@ set oai_orders {
 }
 set nor [$block findInst u_clock_mux/u_join]
 set oai [$block findInst u_clock_mux/u_scan_mux_core]
+# the nets of each role, by the database's own order of the OAI22's pins
+set database_order [expr {[info exists ::env(DATABASE_OAI_ORDER)] ? $::env(DATABASE_OAI_ORDER) : "A1"}]
 set nets [dict create]
-foreach {role pin} {source A1 scan_mode A2 scan_clock B1 function_mode B2} {
+foreach {pin role} [dict get $oai_orders $database_order] {
   dict set nets $role [[$oai findITerm $pin] getNet]
 }
 foreach name {u_clock_mux/gated_a u_clock_mux/gated_b} {

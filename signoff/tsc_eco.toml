@@ -18,12 +18,13 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$flow/6_final.odb"
 keep = ["ports", "logic", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["clk_a_port_buffer5322", "u_clock_mux/u_join"]
-reason = "the ECO gives the clk_a port buffer and the mux's NOR join new masters, so that the rising and falling edges of clk_a reach the mux output at the same time; both stay in place on the same nets"
+except = ["clk_a_port_buffer5588", "u_clock_mux/u_join", "u_clock_mux/u_scan_mux_core"]
+reason = "the ECO gives the clk_a port buffer and the mux's NOR join new sizes, and swaps the pins that the clock takes on the NOR and on the core's scan mux, so that the rising and falling edges of clk_a reach the mux output at nearly the same time; all three stay in place on the same nets, with two pairs of pins swapped"
 
 # size of the ECO
-# The router moves wires of a few neighbouring nets when it routes the
-# changed cells' nets, the clock trunk and its first tree nets among them.
+# The router moves wires of neighbouring nets when it routes the changed
+# cells' six nets: the clock trunk and the first nets of both trees, the AHB
+# clock, and six nets of the averager that run beside the mux.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 18
