@@ -57,8 +57,8 @@ First review
    * - R8
      - The LVT mux path's rise and fall delays leave a 487 ps low phase in every cycle of a 50% clock, switch or not.
      - medium
-     - The switch is judged at the mux output with the kit cells' functional models. The distortion that the cells add in every cycle is kept small by balanced SLVT cells and reported from timing at every corner.
-     - rate-switch simulation (passes); the mux joins the sources in a NOR and takes an OAI22 as scan mux, whose rise and fall nearly cancel; ``make check-clock-tree`` on the release run reports the scan mux output at 87.7 ps rising and 85.2 ps falling at SS in mode A (90.2 and 101.1 ps with the OR and AO22 of the closing run), and the netlist switch simulation gives a 497.6 ps high phase at SS in release 1.0; release 1.1's ECO balances the ``clk_a`` path with a ``BUFx3_ASAP7_75t_SL`` port buffer and a ``NOR2x1_ASAP7_75t_L`` join (run record Clock mux balance ECO), and its netlist switch simulation gives 499.8 ps at SS and 500.0 ps at FF, the SS figure listed in ``signoff/pending`` as the third attempt
+     - The switch is judged at the mux output with the kit cells' functional models. The distortion that the cells add in every cycle is kept small by balanced kit cells and reported from timing at every corner.
+     - rate-switch simulation (passes); the mux joins the sources in a NOR and takes an OAI22 as scan mux, whose rise and fall nearly cancel, where the OR and AO22 of the closing run left the fall 10 ps slower at SS; the clock mux ECO of release 1.3 balances the ``clk_a`` path with a ``BUFx2_ASAP7_75t_L`` port buffer, a ``NOR2x1_ASAP7_75t_R`` join and swapped pins (run record Clock mux balance on release 1.2), and the netlist switch simulation gives a high phase of 499.9 ps at SS and 500.0 ps at FF, the miss listed in ``signoff/pending``
    * - R9
      - A grid fed along every M9 strap drops under 1% and shows little, while the SRAM row draws about 6 W/mm2.
      - medium

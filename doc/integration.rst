@@ -46,11 +46,11 @@ under Port budgets).
 These budgets count from the mean arrival of the core clock at the block's
 port registers, not from the clock pin, and that arrival lies behind the pin
 by the block's tree. The core tree's insertion (its latest sink) was
-329.1 ps in mode A and 325.4 ps in mode B at SS, and 222.8 and 220.5 ps at
+340.4 ps in mode A and 332.3 ps in mode B at SS, and 225.7 and 224.0 ps at
 FF. The chip must clock the converter and the DDC so that their offset from
 the block's port registers, with the wires, stays within the budgets. The
 timing models carry the insertion, and a chip-level timing run sees it.
-Output hold at the DDC ports had 47.6 ps to spare at FF in both rate modes
+Output hold at the DDC ports had 48.2 ps to spare at FF in both rate modes
 (closure note, Port paths).
 
 Rate switch

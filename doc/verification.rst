@@ -290,9 +290,10 @@ The cell models are the function-only models in ``tb/models/``. Those of
 ICGx1 and AO22x2 were compared with the kit's RVT Verilog models over 20,000
 random input steps in Icarus, without a mismatch, as were those of NOR2x2,
 OAI22x1 and INVx2 when the mux took them (a NOR model made an AND on purpose
-gave 10,093 mismatches in the same run). Release 1.1's patch adds the model
-of NOR2x1_ASAP7_75t_L, which matched the kit's NOR2x1 RVT model over 20,000
-random steps, while the same model made an AND gave 10,049 mismatches.
+gave 10,093 mismatches in the same run). The ECO's patch adds the model
+of NOR2x1_ASAP7_75t_R, which matched the kit's NOR2x1 RVT model over 20,000
+random steps in Icarus, while the same model made an AND gave 9,951
+mismatches.
 
 Running it
 ~~~~~~~~~~
@@ -431,39 +432,51 @@ reached fails sign-off.
 Logs go to ``build/switch_netlist/``, or to the folder that ``SWITCH_BUILD``
 names, with a folder for each corner.
 
-On the routed database of the closing run (OR join and AO22 scan mux) and
-of the release run (NOR join and OAI22 scan mux), both with their extracted
-parasitics, the script ended with ``SWITCH NETLIST FAIL`` on the phase limit
-alone. All 24 switches passed their functional checks, and output came back
-after 34 to 51 cycles.
+On the routed databases below, each with its extracted parasitics, the
+script ended with ``SWITCH NETLIST FAIL`` on the phase limit alone. All 24
+switches passed their functional checks, and output came back after 34 to
+51 cycles.
 
 ==============  ======  ======================  ======================  ==================
 run             corner  in mode A, high / low   in mode B, high / low   source to mux out
 ==============  ======  ======================  ======================  ==================
 closing         SS      510.2 / 489.8           677.7 / 655.6           85.9 ps, 82.6 ps
 closing         FF      502.7 / 497.3           669.8 / 663.5           52.0 ps, 50.0 ps
-release         SS      497.6 / 502.4           665.8 / 667.5           83.5 ps, 79.6 ps
-release         FF      498.7 / 501.3           666.6 / 666.7           48.6 ps, 46.1 ps
-release 1.1     SS      499.8 / 500.2           668.8 / 664.5           77.8 ps, 78.1 ps
-release 1.1     FF      500.0 / 500.0           667.1 / 666.2           44.4 ps, 45.3 ps
+release 1.2     SS      497.6 / 502.4           665.9 / 667.4           83.6 ps, 80.1 ps
+release 1.2     FF      498.7 / 501.3           666.6 / 666.7           48.6 ps, 46.4 ps
+release 1.3     SS      499.9 / 500.1           668.9 / 664.4           94.1 ps, 86.3 ps
+release 1.3     FF      500.0 / 500.0           666.0 / 667.3           51.0 ps, 49.4 ps
 ==============  ======  ======================  ======================  ==================
 
-The phases were the same in the switch windows of both directions as in
-steady running, so the switch itself shortens nothing. What is left is the
-mux path's duty-cycle distortion (review finding R8). With the OR and the
-AO22 the path fell about 10 ps slower than it rose at SS, so the low phase in
-mode A was 10.2 ps short. With the NOR and the OAI22 it falls 2.4 ps faster
-than it rises, so the high phase is 2.4 ps short at SS and 1.3 ps at FF, and
-the limit is still missed at both corners (``signoff/pending``). Of the
-cell pairs we timed for the mux in release 1.0, none made rise and fall equal
-at every corner, and any difference shortens one phase. Release
-1.1's ECO (run record Clock mux balance ECO) gives the ``clk_a`` port buffer
-and the join new masters, which cancel the difference at FF and leave the
-falling edge 0.12 ps sooner at SS, so the limit is missed at SS alone
-(``switch_netlist_eco``). The script ran on the ECO's database in the same way,
-with the ECO's own SPEF. A run takes about 8 minutes with two threads: about 50
-s for the netlist and SDF, a minute for the Icarus build, and about 2
-minutes a run.
+The closing run had an OR join and an AO22 scan mux, release 1.2 the NOR
+and OAI22 of the frozen RTL with release 1.0's cells, and release 1.3 the
+clock mux ECO (specification, section Clocks and modes). The phases were
+the same in the switch windows of both directions as in steady running, so
+the switch itself shortens nothing. What is left is the mux path's
+duty-cycle distortion (review finding R8): the rise and fall of the path
+from ``clk_a`` to the mux output differ by about 0.1 ps at SS, which the
+figures round to 499.9 ps, and by less than 0.05 ps at FF. The ECO's cells
+were chosen from timing of every size, threshold flavour and pin order of
+the four cells on the path, and the last step from this simulation itself,
+which takes the SDF's unconditional delays and so reads about 0.1 ps below
+the timing report on this path (run record Clock mux balance on release
+1.2). The smallest steps that those changes gave were 0.1 ps or more, and
+the changes that would have come closer added 11 to 12 ps of insertion,
+over the tree's budget. The miss is listed in ``signoff/pending`` with
+499.9 ps at SS and 500.0 ps at FF. Timing at TT, which the simulation does
+not run, gives a low phase of 499.6 ps.
+
+The listed-figure rule was seen at work: with a list giving 499.8 ps at SS
+and 500.0 ps at FF, the script exited with code 1 on release 1.2's database
+(``shortest phase below the figure listed ...: slow 497.6 ps, listed
+499.8 ps, fast 498.7 ps, listed 500.0 ps``) and with code 3 on the ECO's
+final database. Called on its own, the reader of the list failed with code
+1 on a row in the old form, without ``ps`` after the FF figure, and on two
+rows, and gave no figures for a list without the row, which the script
+fails with code 1.
+
+A run takes about 8 minutes with two threads: about 50 s for the netlist
+and SDF, a minute for the Icarus build, and about 2 minutes a run.
 
 Four-state reset simulation
 ---------------------------

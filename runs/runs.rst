@@ -207,3 +207,25 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-24-mux-balance-1.3``, final ECO
+     - working tree on ``cb795b4``, as landed in ``4e24604`` but for the goal on rerouted nets, from the final database of ``2026-12-24-release-1.2``
+     - flow unchanged, ECO to GDS and views, ``make signoff`` (SIGNOFF FAIL: the goal on rerouted nets, 18 against 14; every own script passed but the listed phase miss)
+     - 2
+     - 69,065 placed, two resized
+     - +27.8 / +351.1 / +338.4 (sign-off, extracted)
+     - 0
+     - +8.0 ps (func_a, func_b and shift), at FF
+     - not run (incremental)
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080
+   * - ``2026-12-24-release-1.3``
+     - ``4e24604``, from a fresh clone, one uninterrupted ``make signoff``
+     - sign-off of the flow and the clock mux ECO (SIGNOFF PASS, every own script run but the listed phase miss; release 1.3)
+     - 2
+     - 65,745 synthesised, 69,065 placed, two resized by the ECO
+     - +27.8 / +351.1 / +338.4 (sign-off, extracted)
+     - 0
+     - +8.0 ps (func_a, func_b and shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080

@@ -20,16 +20,16 @@ tsc_eco,bench_latency_cycles,12
 tsc_eco,bench_samples_per_cycle,4
 tsc_eco,bench_steady_end_ns,10005.5
 tsc_eco,bench_steady_start_ns,569.5
-tsc_eco,cell_area_um2,8806.68
+tsc_eco,cell_area_um2,8803.26
 tsc_eco,core_area_um2,28147.1
 tsc_eco,die_area_um2,29657.8
 tsc_eco,excepted_endpoints,436
 tsc_eco,exceptions,27
-tsc_eco,hold_slack_ns,0.002557
+tsc_eco,hold_slack_ns,0.008018
 tsc_eco,max_delays_ns,2.3333
 tsc_eco,period_ns,1
-tsc_eco,power_mw,94.5355
-tsc_eco,setup_slack_ns,0.021258
-tsc_eco,synth_cells,65803
-tsc_eco,timed_endpoints,35894
-tsc_eco,wire_length_um,349658
+tsc_eco,power_mw,94.4933
+tsc_eco,setup_slack_ns,0.02781
+tsc_eco,synth_cells,65737
+tsc_eco,timed_endpoints,36170
+tsc_eco,wire_length_um,347763

@@ -14,63 +14,72 @@ values. A 32-bit AHB-Lite slave configures it. The block is one flat level,
 
 ![Routed tsc](doc/images/tsc_routed.png)
 
-The picture shows the routed design of release 1.2 (run
-`2026-12-24-release-1.2`): the SRAM row along the north edge, the keep-out of
+The picture shows the routed design of release 1.3 (run
+`2026-12-24-release-1.3`): the SRAM row along the north edge, the keep-out of
 the sample-clock PLL at the south-west corner with the clock mux just above
 it, and the cells coloured by unit: the correction path in blue, the FFT and
 capture in orange, the averager in green, the spur search in light green,
 the estimator in teal, the loop filter in purple and the register file in
 red.
 
-**Status: release 1.2 signed off.**
-Release 1.2 (tag `v1.2`) is a new layout of the RTL with three mends, signed
-off in run `2026-12-24-release-1.2`: one uninterrupted `make signoff` of
-commit `919ffc2` in a fresh clone, eight threads, followed by the release
-bars (`signoff run --release`, `SIGNOFF PASS tsc: 29 passed`) on the same
-build. Every figure below for release 1.2 comes from that run. Release 1.0 (tag `v1.0`) is the last
-release before it; its figures come from `2026-12-23-uninterrupted-signoff`.
-The clock mux balance ECO (release 1.1) was built and signed off only on a
-development build of release 1.0's database and never had a release run or
-a tag. Its scripts stay in `eco/` with `signoff/tsc_eco.toml`, outside the
-build and CI, and run at commit `164480c` (`make eco` there).
+**Status: release 1.3 signed off.**
+Release 1.3 (tag `v1.3`) is release 1.2's layout with the clock mux ECO,
+signed off in run `2026-12-24-release-1.3`: one uninterrupted
+`make signoff` of commit `4e24604` in a fresh clone, eight threads for the
+flow and twelve for the ECO's routing, followed by the release bars
+(`signoff run signoff/tsc_eco.toml --release`, `SIGNOFF PASS tsc_eco: 30
+passed`, record 19 of 19) on the same build. Every
+figure below for release 1.3 comes from that run, and every figure for
+release 1.2 (tag `v1.2`) from `2026-12-24-release-1.2`. Release 1.0 is tagged
+`v1.0`. Release 1.1, the same kind of ECO on release 1.0's database, never
+had a release run or a tag; its cell table and patch run at commit `164480c`
+(`make eco` there).
 
-Changed against release 1.0:
+Release 1.3 is an ECO on release 1.2's routed database: `make signoff`
+builds release 1.2's flow unchanged, then `eco/run_eco.sh` changes the
+clock mux path in place and routes the changed nets again, and the patch in
+`eco/` gives a copy of the RTL the same cells for equivalence and the
+simulations. Its sign-off configuration is `signoff/tsc_eco.toml`, which
+includes the locked limits and holds everything but the three changed cells
+frozen against release 1.2.
+
+Changed against release 1.2:
 
 | what | change |
 |---|---|
-| loop filter | a change of the skew bank in the cycle in which the weight calculation ends no longer stops every later weight load; clearing `LOOP_EN` makes a waiting load at once |
-| AHB slave | a core access waiting for the crossing when `hresetn` falls is kept with its address and data and completes in the core (46 more flops in the AHB domain) |
-| testbench | checks of all three mends in `test=gaps`, `test=registers`, `test=ahb_reset` and `test=switch_ab +at=load`, each seen to fail on the RTL before the mend |
-| abstract | the LEF leaves the PLL keep-out free: over it only M6 and M7 may be obstructed, and only where the block's own wires cross (none do in release 1.2); the floorplan check holds the written abstract to that |
-| clock tree | the AHB tree's buffers sit at their loads, and the trunk's non-default rule takes three times the width (the deck bars even multiples on M4 to M7) |
-| documents | register timing and behaviour that was left unstated, the reference band limit, the size target, the kept AHB access |
+| clock mux | the `clk_a` port buffer is a `BUFx2_ASAP7_75t_L` (was `BUFx4_ASAP7_75t_SL`) and the join a `NOR2x1_ASAP7_75t_R` (was `NOR2x2_ASAP7_75t_SL`), with `gated_a` on the NOR's pin B and the source on the OAI22's pin A2; no cell moved, 18 nets routed again |
+| rate switch | shortest high phase of the core clock at the mux output in mode A 499.9 ps at SS and 500.0 ps at FF, from 497.6 and 498.7 ps |
+| clock tree | 11.3 ps more insertion in mode A and 6.9 ps in mode B at SS, from the mux path |
+| sign-off | `make signoff` signs off the ECO; the netlist switch simulation takes a phase miss as listed only down to the figures of its row in `signoff/pending` |
+| documents | the mux cells in the specification, the switch figures and the listed-figure rule in the verification document |
 
 The RTL was frozen at commit `ca551ed` with the outline of 217.944 x
 136.080 um (run record `2026-12-21-rtl-freeze`). Since then the clock mux's
 join and core scan mux changed for release 1.0, and the loop filter and AHB
-slave for release 1.2 (commit `e6e300d`); the outline stayed.
+slave for release 1.2 (commit `e6e300d`); the outline stayed. Release 1.3
+changes the RTL only through the ECO's patch.
 
-| target | required | release 1.0 | release 1.2 |
+| target | required | release 1.2 | release 1.3 |
 |---|---|---|---|
-| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +21.3 ps at SS (extracted) | setup +28.1 ps at SS (extracted) |
-| core clock, mode B | 750 MHz at SS, 40 ps | setup +344.6 ps at SS | setup +351.4 ps at SS |
-| scan shift | 100 MHz | setup +326.6 ps at SS | setup +338.9 ps at SS |
-| hold at SS and FF | 8 ps uncertainty | mode A +12.3 ps, mode B +12.3 ps, shift +2.6 ps (all at FF) | mode A +8.0 ps, mode B +8.0 ps, shift +8.0 ps (all at FF) |
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +28.1 ps at SS (extracted) | setup +27.8 ps at SS (extracted) |
+| core clock, mode B | 750 MHz at SS, 40 ps | setup +351.4 ps at SS | setup +351.1 ps at SS |
+| scan shift | 100 MHz | setup +338.9 ps at SS | setup +338.4 ps at SS |
+| hold at SS and FF | 8 ps uncertainty | +8.0 ps in every mode (at FF) | +8.0 ps in every mode (at FF) |
 | latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes (bench `test=workload`, `test=func_b`) | the same |
 | throughput | 4 samples a clock | 4.000 (bench `test=workload`) | the same |
-| core tree skew, each rate mode | at most 80 ps | 21.8 ps in both modes at SS, 20.1 ps at FF | 24.3 ps in both modes at SS, 22.5 ps at FF |
-| core tree insertion, each rate mode | at most 350 ps | 328.8 ps in mode A, 324.7 ps in mode B, at SS | 329.1 ps in mode A, 325.4 ps in mode B, at SS |
-| rate switch: shortest core clock phase | at least 500 ps | RTL 500.0 ps; routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A (open) | RTL 500.0 ps; routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A (open) |
-| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist | at most 52 cycles on RTL, 51 on the routed netlist |
-| SLVT share | at most 32% of cells | 2.1% (1,430 of 69,154 cells) | 2.1% (1,461 of 69,065 cells) |
-| starting utilization | 53% | 52.6% of the core less the keep-out at the floorplan | 52.7% of the core less the keep-out at the floorplan |
-| static IR drop | 3% per rail | VDD 1.43%, VSS 2.17%, from the bump points | VDD 1.43%, VSS 2.16%, from the bump points |
-| size | about 50,000 placed cells, an estimate | 69,154 placed (65,811 at synthesis) with `TERMS` = 2 | 69,065 placed (65,745 at synthesis) with `TERMS` = 2. The background engine alone is about 41,000 cells and does not scale with `TERMS`. |
-| scan | eight chains, flushed | 5,642 flops in chains of 791, 792 and 100, all flushed | 5,688 flops in chains of 791, 792 and 146, all flushed |
-| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | LVS passes; DRC no class beyond a stock block's; 0 router markers |
-| PLL keep-out | no instance in it, only M6 and M7 across it | kept in the layout; the abstract obstructed it on every layer | kept in the layout and in the abstract (floorplan check) |
+| core tree skew, each rate mode | at most 80 ps | 24.3 ps in both modes at SS, 22.5 ps at FF | 25.8 ps in both modes at SS, 24.0 ps at FF |
+| core tree insertion, each rate mode | at most 350 ps | 329.1 ps in mode A, 325.4 ps in mode B, at SS | 340.4 ps in mode A, 332.3 ps in mode B, at SS |
+| rate switch: shortest core clock phase | at least 500 ps | RTL 500.0 ps; routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A (open) | RTL 500.0 ps; routed netlist with SDF: high phase 499.9 ps at SS and 500.0 ps at FF in mode A (open) |
+| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist | the same |
+| SLVT share | at most 32% of cells | 2.1% (1,461 of 69,065 cells) | 2.1% (1,459 of 69,065 cells) |
+| starting utilization | 53% | 52.7% of the core less the keep-out at the floorplan | the same |
+| static IR drop | 3% per rail | VDD 1.43%, VSS 2.16%, from the bump points | VDD 1.43%, VSS 2.16% |
+| size | about 50,000 placed cells, an estimate | 69,065 placed (65,745 at synthesis) with `TERMS` = 2. The background engine alone is about 41,000 cells and does not scale with `TERMS`. | the same |
+| scan | eight chains, flushed | 5,688 flops in chains of 791, 792 and 146, all flushed | the same, all flushed |
+| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | the same |
+| PLL keep-out | no instance in it, only M6 and M7 across it | kept in the layout and in the abstract (floorplan check) | the same |
 
-Where each mode of release 1.2 closed, by path class and interface, is in
+Where each mode of release 1.3 closed, by path class and interface, is in
 `doc/closure.rst`.
 
 ## What is closed and what is open
@@ -84,18 +93,25 @@ directions, the four-state reset simulation, the scan flush, the core tree
 within both budgets in both rate modes, setup and hold in all three modes at
 every corner, static IR drop, the crossings, equivalence, routing, DRC and
 LVS, the hand-off views with an abstract that leaves the PLL keep-out free,
-the integration notes and CI. For release 1.2 one uninterrupted
-`make signoff` of the tagged commit at `SIGNOFF PASS` with every project
-script run inside it.
+the integration notes and CI. For release 1.3 one uninterrupted
+`make signoff` of the tagged commit, the flow and the ECO on its database,
+at `SIGNOFF PASS` with every project script run inside it.
 
 Open:
 
 - The core clock's high phase in mode A at the mux output misses 500 ps at
-  SS: 497.6 ps in release 1.2 (498.7 ps at FF), as in release 1.0, whose
-  mux cells it keeps (`signoff/pending`, `switch_netlist`). Three attempts
-  have been made: two sets of mux cells in the RTL, and the ECO of release
-  1.0's database, which reached 499.8 ps and was not carried to the new
-  layout.
+  SS: 499.9 ps in release 1.3, 500.0 ps at FF (`signoff/pending`,
+  `switch_netlist`). The rise and fall of the path from `clk_a` still
+  differ by about 0.1 ps at SS, and the smallest step that a change of
+  size, threshold or pin order on that path gave was 0.1 ps or more; the
+  changes that timed closer added 11 to 12 ps of insertion, over the tree's
+  budget (run record `2026-12-24-mux-balance-1.3`). Four attempts have been
+  made: two sets of mux cells in the RTL, the ECO of release 1.0's
+  database (499.8 ps at SS), and this ECO. The netlist simulation runs SS
+  and FF only; timing at TT gives a low phase of 499.6 ps.
+- The ECO's goal on rerouted nets (18) was set from the first full run of
+  the final ECO: the router moves the clock trunk, the first tree nets, the
+  AHB clock and six averager nets beside the changed ones.
 - The AHB slave keeps one waiting core access across `hresetn`. If
   `hresetn` falls again before that access has started, a second access
   then waiting behind it is dropped (interface specification, section
@@ -106,7 +122,7 @@ Open:
   calculation that `bank_load` starts has ended, so the bench covers the
   same hazard through the loop's own update instead.
 - The abstract's M6 and M7 rule was exercised only on test databases with
-  wires added over the keep-out. No wire of release 1.2 crosses it.
+  wires added over the keep-out. No wire of release 1.3 crosses it.
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
 - The antenna check finds nothing because the kit's technology file has no
@@ -120,12 +136,13 @@ Open:
   spacing, not to the rule's.
 - Setup in mode A moves by several picoseconds with any change of inputs,
   through placement: +21.3 ps in release 1.0, +25.7 ps in the first run of
-  the mended RTL, +28.1 ps in release 1.2. Hold at FF is +8.0 ps in every
+  the mended RTL, +28.1 ps in release 1.2 and +27.8 ps after the ECO of
+  release 1.3. Hold at FF is +8.0 ps in every
   mode, on the averager's write data into its power SRAM.
 - The testbench's two offset searches (`test=gaps` and `test=switch_ab
   +at=load`) are written out twice with small differences, and the ECO's
   routing script (`eco/mux_eco.tcl`) repeats the retry and marker checks of
-  `flow/eco.tcl`; it stays as it ran at `164480c`.
+  `flow/eco.tcl`.
 
 ## Using the repository
 
@@ -144,9 +161,11 @@ beside synthesis, the flow through global placement and scan stitching in
 `build/ci_flow` (placed without the timing-driven passes, which only resize
 and buffer for slack), and then side by side the constraint, macro and
 supply checks of each mode, `signoff run --early` on the stitched database
-and the project's floorplan check. A clean clone with an empty HOME passed
-it in 8.5 minutes at commit `919ffc2`, beside the release run's detailed
-routing, and in 6 minutes at `814af8a` on an otherwise idle machine.
+and the project's floorplan check, and it checks that the ECO's patch
+applies to the RTL and that the patched design file passes sign-off's
+design check. A clean clone with an empty HOME passed
+it in 8.4 minutes at commit `4e24604` (tag `v1.3`), beside the release
+run's placement.
 
 Other targets:
 
@@ -155,24 +174,26 @@ Other targets:
 | `make model` | designs the filter, writes `rtl/tsc_coeff_pkg.sv`, runs the filter and loop checks |
 | `make cases` | writes the bench's cases into `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, grid, scan, placement and placed timing |
-| `make route` | clock tree, routing, ECO, final database and GDS |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` with `signoff/tsc.toml` and the project's own scripts, the floorplan check with the written abstract |
+| `make route` | clock tree, routing, timing ECO, final database and GDS of the flow (release 1.2's layout) |
+| `make views` | release 1.2's hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode |
+| `make eco` | the clock mux ECO of release 1.3 on the flow's routed database, in `build/eco`, with the synthesis of the patched RTL and the same hand-off views |
+| `make signoff` | the flow and the ECO from a clean checkout, then `signoff run` with `signoff/tsc_eco.toml` and the project's own scripts on the ECO, the floorplan check with the written abstract |
 | `make scan-flush` | the scan shift simulation through all eight chains of the final netlist |
-| `make check-clock-tree` | skew and insertion of the core tree in both rate modes at SS and FF |
+| `make check-clock-tree` | skew and insertion of the core tree in both rate modes at SS and FF, on the flow's database or `CTS_DB=...` |
 | `make check-floorplan` | utilization, SLVT share and the floorplan and scan rules |
 | `make switch-sim` | the rate-switch simulation |
-| `make switch-netlist` | the rate-switch simulation on the final netlist with SDF delays at SS and FF |
+| `make switch-netlist` | the rate-switch simulation on the flow's final netlist with SDF delays at SS and FF |
 | `make reset-sim` | the four-state reset simulation |
-| `make closure-report` | the worst setup and hold of each path class in each mode at SS and FF |
-| `make picture` | the layout picture above |
+| `make closure-report` | the worst setup and hold of each path class in each mode at SS and FF, on the ECO |
+| `make eco-scan-flush`, `eco-reset-sim`, `eco-switch-sim` | the same simulations on the ECO's netlist and patched RTL |
+| `make picture` | the layout picture above, of the ECO |
 
-Hand-off views, written by `make views` (which `make signoff` runs first)
-into `build/flow/views/` from the tagged commit:
+Hand-off views of release 1.3, written by `make eco` (which `make signoff`
+runs first) into `build/eco/views/` from the tagged commit:
 
 | view | file | written by |
 |---|---|---|
-| layout | `6_final.gds` | ORFS `do-gds` from the flow's DEF |
+| layout | `6_final.gds` | ORFS `do-gds` from the ECO's DEF |
 | abstract | `tsc.lef` | `flow/views.tcl` |
 | timing models at SS, TT and FF | `tsc_slow.lib`, `tsc_typical.lib`, `tsc_fast.lib` | `flow/views.tcl`, one session a corner |
 | netlist | `6_final.v` | `flow/final.tcl` |
