@@ -27,8 +27,9 @@ run                            checks
 =============================  ==================================================================
 ``test=workload``              mode A at 1.0 GHz, every group valid, bank A weights, bit-exact output; prints the throughput and latency figures
 ``test=func_b``                mode B at 750 MHz after a rate switch made in the order of the interface specification, bit-exact output
-``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps; then a set of two raw blocks with FFT exponents 7 and 8, whose 512 ``AVG_POW`` words must equal the model's
+``test=gaps``                  gaps of one to five groups and a 40-group pause: the valid and zero rule, and no capture block completing across gaps; then a set of two raw blocks with FFT exponents 7 and 8 and the reference on bin 100, whose 512 ``AVG_POW`` words and 1,024 ``AVG_EVEN`` and ``AVG_ODD`` words must equal the model's
 ``test=gaps``                  then single raw blocks of a tone with the loop running, and a ``SKEW_A0`` write moved a cycle at a time against the loop's update until both land in the same cycle; the write is then made once as the update's weight calculation ends and once where the update meets the end of the write's; every update must load at the next block start with both changes in the bank and ``WEIGHT`` as the model's weight function gives it, and a write with ``LOOP_EN`` clear must still load afterwards
+``test=gaps``                  then raw blocks of the tone on hold, the second with a skew write loaded at a block start in the middle of the averager's pass over its bins: that set must end with no ``SET_DONE`` and no estimate, an averager read at the load must wait for the pass, and a clean block afterwards must raise ``SET_DONE`` as many cycles after its last group as the first did
 ``test=registers``             the register map, ERROR cases, back-to-back transfers, ``irq`` and the collisions of the interface specification
 ``test=registers``             skew writes of the mode in use with ``LOOP_EN`` set and no block start, then ``LOOP_EN`` cleared: the writes must load at once, with ``LOAD_DONE`` and ``STATUS`` bit 3
 ``test=core_reset``            core reset in mid-traffic and in mode B, the first access and first sample after it, the twiddle table kept
@@ -45,6 +46,17 @@ The set of two blocks in ``test=gaps`` uses the case ``exponent`` that
 group, so that raw capture takes each run as a whole block. The second tone
 is 6 dB louder and needs one more halved FFT pass, so the second block raises
 the set's scale and the words of the first are halved twice on the way.
+The reference bin 100 has parts of about -400 and -13,050 in both blocks, so
+it is cut to nine bits with a shift of 6. No run has a bin part beyond
+16,383, so the shift of 7 is never taken, and coverage lists that arm.
+
+The stale-pass check in ``test=gaps`` measures D from a first block (10,858
+cycles in the last run). The pass over the bins takes about 521 cycles and
+ends a few cycles before ``SET_DONE``, so the block start that loads the
+write is made about D - 260 cycles after the second block's last group, and
+the load lands with about 250 cycles to spare on either side. A core access
+waits at most nine AHB clocks, and the averager read at the load waited 92,
+because the pass still ran.
 
 Rate switches
 ~~~~~~~~~~~~~
@@ -123,20 +135,19 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from
-``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 6``,
-run on the working tree of the commit that added the checks of the loop
-filter's weight loads and of the AHB reset's kept access. It ended with PASS
-for every check it ran. The earlier figures come from the same command on the
-working tree of commit ``8e7d01f``, before the RTL of the loop filter and the
-AHB slave changed.
+``signoff run signoff/tsc.toml --only lock,design,bench,coverage,mutants -j 6``
+(``make bench``), run on the working tree of the commit that added the checks
+of the stale pass and of the tone-referenced words. It ended with PASS for
+every check it ran. The earlier figures come from the same command on commit
+``81910f1``, whose testbench release 1.3 signed off.
 
 ========================  ======================  ========================
-figure                    commit ``8e7d01f``      now
+figure                    commit ``81910f1``      now
 ========================  ======================  ========================
 mutants, full draw        29 of 30                29 of 30
 mutants, control logic    18 of 20                18 of 20
-lines                     97.1% (1,632 of 1,681)  97.5% (1,652 of 1,694)
-branches                  95.0% (677 of 713)      95.4% (690 of 723)
+lines                     97.5% (1,652 of 1,694)  97.7% (1,655 of 1,694)
+branches                  95.4% (690 of 723)      95.9% (693 of 723)
 ========================  ======================  ========================
 
 The draw and every verdict are the same as in the earlier run. Three
@@ -205,6 +216,23 @@ starts an odd number of cycles after the estimator's pick. The calibration
 run now takes its second and third updates with the automatic reference and
 checks ``REF_LOST`` after each, which catches it. The catch rests on those
 cycle counts, so a later timing change of the loop could hide it again.
+
+Two faults outside the draw are caught only by the checks written for them.
+Each was run in a scratch copy of the repository with the one-line change,
+with ``signoff run signoff/tsc.toml --only design,bench``. Each failed
+``test=gaps`` alone, and each passed all twelve runs of the testbench
+without these checks.
+
+==============================  ===============================================  ==========================================
+fault                           effect                                           caught by
+==============================  ===============================================  ==========================================
+clear of ``pass_stale``         the flag is held clear during the pass, so a     ``test=gaps``, stale pass: ``SET_DONE``
+inverted                        load during the pass leaves the set standing     set and one estimate made
+first test of the reference's   the reference is cut to nine bits with the       ``test=gaps``: 538 of the 1,024
+shift inverted                  wrong shift; the skew estimate, a ratio, moves   ``AVG_EVEN`` and ``AVG_ODD`` words differ
+(``ref_spread[14]``)            only slightly (the loop's step from 1,313 to     from the model
+                                1,308 in the collision runs)
+==============================  ===============================================  ==========================================
 
 Rate-switch simulation
 ----------------------

@@ -105,7 +105,8 @@ def stream_case(name, samples, valid, bank, applied=(0, 0, 0, 0), tone=0):
 def exponent_case(name, rng):
     """Two runs of 256 valid groups for raw capture, each after an invalid group, so that they
     are captured as two whole blocks. The first tone needs FFT exponent 7 and the louder
-    second one 8. NAME.pow.hex holds AVG_POW of the set of both blocks.
+    second one 8. NAME.pow.hex holds AVG_POW of the set of both blocks, and NAME.cpx.hex
+    AVG_EVEN and then AVG_ODD, real and imaginary part of each bin, in address order.
     """
     n = np.arange(4 * 256)
     runs = []
@@ -131,6 +132,11 @@ def exponent_case(name, rng):
     write_input(name, samples, valid)
     write_header(name, [0, 0, 0, 0], np.zeros(4 * TERMS, dtype=np.int64), tone=100)
     write_lines(f"{name}.pow.hex", [f"{int(word):08x}" for word in averager.power])
+    words = []
+    for parity in (0, 1):
+        for k in range(parity, loop.BINS, 2):
+            words += [int(averager.real[k]) & 0xFFFFFFFF, int(averager.imag[k]) & 0xFFFFFFFF]
+    write_lines(f"{name}.cpx.hex", [f"{word:08x}" for word in words])
 
 
 def main():

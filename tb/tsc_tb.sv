@@ -893,23 +893,32 @@ module tsc_tb;
     u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE from blocks that all meet a gap");
     test_exponent_set();
     check_update_collisions();
+    check_stale_pass();
   endtask
 
   // Two whole blocks in one set on raw capture, each a run of 256 valid groups after an
   // invalid one. The FFT exponent of the second is one above that of the first, so the
   // second raises the set's scale and the first block's words are halved twice. The set
-  // ends with the second block, and AVG_POW must equal the model's, bin for bin.
+  // ends with the second block, and AVG_POW, AVG_EVEN and AVG_ODD must equal the model's,
+  // bin for bin, with the reference on the header's tone bin.
   task automatic test_exponent_set();
     header_t header;
     logic [31:0] power [0:511];
+    logic [31:0] complex_words [0:1023];
     logic [31:0] data;
+    string region;
+    string part;
     int at_edge;
     int differing;
     for (int j = 0; j < 512; j++)
       power[j] = 'x;
+    for (int i = 0; i < 1024; i++)
+      complex_words[i] = 'x;
     $readmemh({CASES, "exponent.pow.hex"}, power);
-    if ($isunknown(power[0]) || $isunknown(power[511])) begin
-      $display("BENCH FAIL %s: expected power of case exponent unreadable", test);
+    $readmemh({CASES, "exponent.cpx.hex"}, complex_words);
+    if ($isunknown(power[0]) || $isunknown(power[511]) ||
+        $isunknown(complex_words[0]) || $isunknown(complex_words[1023])) begin
+      $display("BENCH FAIL %s: expected words of case exponent unreadable", test);
       $finish;
     end
     read_header("exponent", header);
@@ -918,9 +927,10 @@ module tsc_tb;
     u_converter.stop();
     write_twiddle();
     u_ahb.write(BLOCKS, 32'd2);
+    u_ahb.write(REF_BIN, header.tone);
     u_ahb.write(IRQ_STATUS, 32'h1F);
     u_ahb.write(IRQ_ENABLE, SET_DONE);
-    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | HOLD);
+    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | REF_MANUAL | HOLD);
     stream_case("exponent", header, 0);
     u_ddc.kind = VALIDITY;
     core_cycles(2 * 257 + 16);
@@ -940,6 +950,23 @@ module tsc_tb;
     $display("exponent set: %0d of 512 AVG_POW words differ from the model", differing);
     if (differing > 0)
       fail($sformatf("%0d AVG_POW words of the two-block set differ from the model", differing));
+
+    // AVG_ODD follows AVG_EVEN, so word i of the file is at AVG_EVEN + 4i
+    differing = 0;
+    for (int i = 0; i < 1024; i++) begin
+      u_ahb.read(AVG_EVEN + 14'(4 * i), data);
+      if (data !== complex_words[i]) begin
+        differing++;
+        region = i < 512 ? "AVG_EVEN" : "AVG_ODD";
+        part = i % 2 == 1 ? "imaginary" : "real";
+        if (differing <= 4)
+          fail($sformatf("%s %s part of bin %0d is 0x%08h, the model gives 0x%08h", region, part,
+                         2 * ((i % 512) / 2) + i / 512, data, complex_words[i]));
+      end
+    end
+    $display("exponent set: %0d of 1024 AVG_EVEN and AVG_ODD words differ from the model", differing);
+    if (differing > 0)
+      fail($sformatf("%0d AVG_EVEN and AVG_ODD words of the two-block set differ from the model", differing));
     u_ahb.write(CTRL, 32'h0);
   endtask
 
@@ -1045,6 +1072,74 @@ module tsc_tb;
     u_ahb.check(IRQ_STATUS, LOAD_DONE, LOAD_DONE, "LOAD_DONE after a write with LOOP_EN clear");
   endtask
 
+  // A block that turns stale while the averager passes over its bins must end its set
+  // without SET_DONE or an estimate. Raw blocks of the tone case run on hold, so the loop
+  // loads nothing itself, and a first one gives D, the cycles from its last group to irq
+  // for SET_DONE. The pass takes about 521 cycles and ends a few cycles before SET_DONE, so
+  // a skew write during the next block's FFT, loaded at a block start D - 260 cycles after
+  // that block's last group, lands in its middle. An averager read must then still wait
+  // for the pass, and a clean block afterwards must again take D.
+  localparam int PASS_MIDDLE = 260;
+  localparam int STALE_WAIT = 1000;
+
+  // a core access behind another waits at most 7 + 2 hclk periods
+  localparam int CORE_WAITS = 9;
+
+  task automatic check_stale_pass();
+    header_t header;
+    int block_edge;
+    int start_edge;
+    int done_cycles;
+    int clean_cycles;
+    int count;
+    int after;
+    logic [31:0] data;
+    read_header("tone_a", header);
+    set_up_update_blocks(header);
+    u_ahb.write(CTRL, LOOP_EN | CAPTURE_RAW | REF_MANUAL | HOLD);
+    u_ahb.write(IRQ_ENABLE, SET_DONE);
+
+    // reference block
+    estimates_made(count);
+    play_block(1, 256);
+    wait_irq(13000, "SET_DONE of a raw block", done_cycles);
+    u_ahb.write(IRQ_STATUS, SET_DONE);
+    wait_estimate(count, 2000, "from a raw block on hold");
+    estimates_made(count);
+
+    // load during the pass
+    play_block(1, 256);
+    block_edge = edge_count;
+    core_cycles(2000);
+    u_ahb.write(SKEW_A, 32'd3000);
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, 32'h0, "LOAD_DONE after a skew write with no block start");
+    core_cycles(block_edge + done_cycles - PASS_MIDDLE - edge_count);
+    play_block(1, 8);
+    start_edge = edge_count - 8;
+    u_ahb.check(IRQ_STATUS, LOAD_DONE, LOAD_DONE, "LOAD_DONE at a block start during the pass");
+    u_ahb.read(AVG_POW, data);
+    $display("stale pass: D is %0d cycles, the run that starts a block began %0d cycles after the last group, and a read then waited %0d hclk periods",
+             done_cycles, start_edge - block_edge, u_ahb.last_waits);
+    if (u_ahb.last_waits <= CORE_WAITS)
+      fail($sformatf("a read after the block start waited %0d hclk periods, so the pass had ended", u_ahb.last_waits));
+    core_cycles(block_edge + done_cycles + STALE_WAIT - edge_count);
+    u_ahb.check(IRQ_STATUS, SET_DONE, 32'h0, "SET_DONE from a block that turned stale during the pass");
+    estimates_made(after);
+    if (after != count)
+      fail($sformatf("%0d estimates from a block that turned stale during the pass", after - count));
+    u_ahb.write(IRQ_STATUS, SET_DONE);
+    count = after;
+
+    // clean block
+    play_block(1, 256);
+    wait_irq(13000, "SET_DONE of a raw block after the stale one", clean_cycles);
+    $display("stale pass: the clean block after it gave SET_DONE %0d cycles after its last group", clean_cycles);
+    if (clean_cycles < done_cycles - 3 || clean_cycles > done_cycles + 3)
+      fail($sformatf("SET_DONE %0d cycles after the last group of a clean block, not %0d", clean_cycles, done_cycles));
+    u_ahb.write(IRQ_STATUS, SET_DONE);
+    wait_estimate(count, 2000, "from a clean block after the stale one");
+    u_ahb.write(CTRL, 32'h0);
+  endtask
 
   // identity traffic: random full-scale groups with every weight zero
   task automatic identity_traffic(input header_t header, input string what);
@@ -2147,7 +2242,7 @@ module tsc_tb;
     case (test)
       "workload": deadline = 60us;
       "func_b": deadline = 40us;
-      "gaps": deadline = 200us;
+      "gaps": deadline = 250us;
       "calibration": deadline = 300us;
       "registers": deadline = 60us;
       "core_reset": deadline = 60us;

@@ -85,9 +85,10 @@ Where each mode of release 1.3 closed, by path class and interface, is in
 ## What is closed and what is open
 
 Closed: the specification with the planned size by unit, the reference
-model, the full RTL, the testbench (twelve runs, all passing on RTL and on
-both netlists, 97.5% of lines and 95.4% of branches, mutants caught at 29 of
-30 and 18 of 20, the three left argued in the verification document), the
+model, the full RTL, the testbench (twelve runs, all passing on RTL, 97.7%
+of lines and 95.9% of branches, mutants caught at 29 of 30 and 18 of 20, the
+three left argued in the verification document, and two faults outside the
+draw caught by checks of their own), the
 converter's rate-switch sequence at the ports and its simulation in both
 directions, the four-state reset simulation, the scan flush, the core tree
 within both budgets in both rate modes, setup and hold in all three modes at
@@ -99,6 +100,13 @@ at `SIGNOFF PASS` with every project script run inside it.
 
 Open:
 
+- The testbench's two newest checks, a weight load during the averager's
+  pass and the tone-referenced words of a two-block set (both in
+  `test=gaps`), have run on RTL and on the synthesized netlist only
+  (`signoff run signoff/tsc.toml --only gatesim` on a development build).
+  Release 1.3's run passed the testbench without them on both netlists.
+- No run cuts a reference bin with the largest shift, since no bin part
+  reaches 16,384, so that arm of the averager is not covered.
 - The core clock's high phase in mode A at the mux output misses 500 ps at
   SS: 499.9 ps in release 1.3, 500.0 ps at FF (`signoff/pending`,
   `switch_netlist`). The rise and fall of the path from `clk_a` still
