@@ -3,7 +3,7 @@ Closure by mode
 
 One layout and one clock tree close ``func_a``, ``func_b`` and ``shift``.
 The figures below are the worst slack of each path class on the ECO's final
-database of run ``2026-12-24-release-1.3`` with its extracted parasitics, one
+database of run ``2026-12-25-release-1.4`` with its extracted parasitics, one
 OpenROAD session a mode and corner, as written by ``make closure-report``
 (``scripts/report_closure.tcl``). Setup is judged at SS and hold at SS and
 FF, with 5% OCV and the locked uncertainties. The whole-design figures equal

@@ -229,3 +229,14 @@ count standard cells without taps and fill.
      - 0 at global route
      - 0 router markers; 0 DRC beyond the stock classes
      - die 217.944 x 136.080
+   * - ``2026-12-25-release-1.4``
+     - ``b4c32e8``, from a fresh clone, one uninterrupted ``make signoff``
+     - sign-off of release 1.3's design with the two new checks of ``test=gaps`` (SIGNOFF PASS, every own script run but the listed phase miss; release 1.4)
+     - 2
+     - 65,745 synthesised, 69,065 placed, two resized by the ECO
+     - +27.8 / +351.1 / +338.4 (sign-off, extracted)
+     - 0
+     - +8.0 ps (func_a, func_b and shift), at FF
+     - 0 at global route
+     - 0 router markers; 0 DRC beyond the stock classes
+     - die 217.944 x 136.080

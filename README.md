@@ -14,7 +14,7 @@ values. A 32-bit AHB-Lite slave configures it. The block is one flat level,
 
 ![Routed tsc](doc/images/tsc_routed.png)
 
-The picture shows the routed design of release 1.3 (run
+The picture shows the routed design of releases 1.3 and 1.4 (run
 `2026-12-24-release-1.3`): the SRAM row along the north edge, the keep-out of
 the sample-clock PLL at the south-west corner with the clock mux just above
 it, and the cells coloured by unit: the correction path in blue, the FFT and
@@ -22,18 +22,30 @@ capture in orange, the averager in green, the spur search in light green,
 the estimator in teal, the loop filter in purple and the register file in
 red.
 
-**Status: release 1.3 signed off.**
-Release 1.3 (tag `v1.3`) is release 1.2's layout with the clock mux ECO,
-signed off in run `2026-12-24-release-1.3`: one uninterrupted
-`make signoff` of commit `4e24604` in a fresh clone, eight threads for the
+**Status: release 1.4 signed off.**
+Release 1.4 (tag `v1.4`) is release 1.3's design with two more testbench
+checks, signed off in run `2026-12-25-release-1.4`: one uninterrupted
+`make signoff` of commit `b4c32e8` in a fresh clone, eight threads for the
 flow and twelve for the ECO's routing, followed by the release bars
 (`signoff run signoff/tsc_eco.toml --release`, `SIGNOFF PASS tsc_eco: 30
-passed`, record 19 of 19) on the same build. Every
-figure below for release 1.3 comes from that run, and every figure for
-release 1.2 (tag `v1.2`) from `2026-12-24-release-1.2`. Release 1.0 is tagged
-`v1.0`. Release 1.1, the same kind of ECO on release 1.0's database, never
-had a release run or a tag; its cell table and patch run at commit `164480c`
-(`make eco` there).
+passed`, record 19 of 19) on the same build. Every figure below for release
+1.4 comes from that run, and every figure for release 1.3 (tag `v1.3`) from
+`2026-12-24-release-1.3`. Release 1.2 is tagged `v1.2` and release 1.0
+`v1.0`. Release 1.1, an ECO on release 1.0's database, never had a release
+run or a tag; its cell table and patch run at commit `164480c` (`make eco`
+there).
+
+Changed against release 1.3:
+
+| what | change |
+|---|---|
+| testbench | `test=gaps` loads a skew write at a block start in the middle of the averager's pass, after which the set must end without `SET_DONE` or an estimate, and compares the 1,024 `AVG_EVEN` and `AVG_ODD` words of its two-block set with the model's, with the reference on bin 100 |
+| cases | `make cases` also writes those words (`tests/cases/exponent.cpx.hex`); every other case file is unchanged |
+| coverage | 97.7% of lines and 95.9% of branches, from 97.5% and 95.4% |
+| documents | the new checks, and the two faults that only they catch, in the verification document |
+
+The RTL, the ECO and every flow script are those of release 1.3, and the
+run's layout figures equal release 1.3's.
 
 Release 1.3 is an ECO on release 1.2's routed database: `make signoff`
 builds release 1.2's flow unchanged, then `eco/run_eco.sh` changes the
@@ -41,17 +53,11 @@ clock mux path in place and routes the changed nets again, and the patch in
 `eco/` gives a copy of the RTL the same cells for equivalence and the
 simulations. Its sign-off configuration is `signoff/tsc_eco.toml`, which
 includes the locked limits and holds everything but the three changed cells
-frozen against release 1.2.
-
-Changed against release 1.2:
-
-| what | change |
-|---|---|
-| clock mux | the `clk_a` port buffer is a `BUFx2_ASAP7_75t_L` (was `BUFx4_ASAP7_75t_SL`) and the join a `NOR2x1_ASAP7_75t_R` (was `NOR2x2_ASAP7_75t_SL`), with `gated_a` on the NOR's pin B and the source on the OAI22's pin A2; no cell moved, 18 nets routed again |
-| rate switch | shortest high phase of the core clock at the mux output in mode A 499.9 ps at SS and 500.0 ps at FF, from 497.6 and 498.7 ps |
-| clock tree | 11.3 ps more insertion in mode A and 6.9 ps in mode B at SS, from the mux path |
-| sign-off | `make signoff` signs off the ECO; the netlist switch simulation takes a phase miss as listed only down to the figures of its row in `signoff/pending` |
-| documents | the mux cells in the specification, the switch figures and the listed-figure rule in the verification document |
+frozen against release 1.2. Against release 1.2, the `clk_a` port buffer is
+a `BUFx2_ASAP7_75t_L` (was `BUFx4_ASAP7_75t_SL`) and the join a
+`NOR2x1_ASAP7_75t_R` (was `NOR2x2_ASAP7_75t_SL`), with `gated_a` on the
+NOR's pin B and the source on the OAI22's pin A2. No cell moved and 18 nets
+were routed again.
 
 The RTL was frozen at commit `ca551ed` with the outline of 217.944 x
 136.080 um (run record `2026-12-21-rtl-freeze`). Since then the clock mux's
@@ -59,34 +65,34 @@ join and core scan mux changed for release 1.0, and the loop filter and AHB
 slave for release 1.2 (commit `e6e300d`); the outline stayed. Release 1.3
 changes the RTL only through the ECO's patch.
 
-| target | required | release 1.2 | release 1.3 |
+| target | required | release 1.3 | release 1.4 |
 |---|---|---|---|
-| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +28.1 ps at SS (extracted) | setup +27.8 ps at SS (extracted) |
-| core clock, mode B | 750 MHz at SS, 40 ps | setup +351.4 ps at SS | setup +351.1 ps at SS |
-| scan shift | 100 MHz | setup +338.9 ps at SS | setup +338.4 ps at SS |
+| core clock, mode A | 1.0 GHz at SS, 30 ps setup uncertainty | setup +27.8 ps at SS (extracted) | setup +27.8 ps at SS (extracted) |
+| core clock, mode B | 750 MHz at SS, 40 ps | setup +351.1 ps at SS | setup +351.1 ps at SS |
+| scan shift | 100 MHz | setup +338.4 ps at SS | setup +338.4 ps at SS |
 | hold at SS and FF | 8 ps uncertainty | +8.0 ps in every mode (at FF) | +8.0 ps in every mode (at FF) |
-| latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes (bench `test=workload`, `test=func_b`) | the same |
-| throughput | 4 samples a clock | 4.000 (bench `test=workload`) | the same |
-| core tree skew, each rate mode | at most 80 ps | 24.3 ps in both modes at SS, 22.5 ps at FF | 25.8 ps in both modes at SS, 24.0 ps at FF |
-| core tree insertion, each rate mode | at most 350 ps | 329.1 ps in mode A, 325.4 ps in mode B, at SS | 340.4 ps in mode A, 332.3 ps in mode B, at SS |
-| rate switch: shortest core clock phase | at least 500 ps | RTL 500.0 ps; routed netlist with SDF: high phase 497.6 ps at SS and 498.7 ps at FF in mode A (open) | RTL 500.0 ps; routed netlist with SDF: high phase 499.9 ps at SS and 500.0 ps at FF in mode A (open) |
-| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist | the same |
-| SLVT share | at most 32% of cells | 2.1% (1,461 of 69,065 cells) | 2.1% (1,459 of 69,065 cells) |
-| starting utilization | 53% | 52.7% of the core less the keep-out at the floorplan | the same |
-| static IR drop | 3% per rail | VDD 1.43%, VSS 2.16%, from the bump points | VDD 1.43%, VSS 2.16% |
-| size | about 50,000 placed cells, an estimate | 69,065 placed (65,745 at synthesis) with `TERMS` = 2. The background engine alone is about 41,000 cells and does not scale with `TERMS`. | the same |
-| scan | eight chains, flushed | 5,688 flops in chains of 791, 792 and 146, all flushed | the same, all flushed |
-| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | the same |
-| PLL keep-out | no instance in it, only M6 and M7 across it | kept in the layout and in the abstract (floorplan check) | the same |
+| latency, sample in to corrected sample out | at most 13 cycles | 12 cycles in both modes (bench `test=workload`, `test=func_b`) | 12 cycles in both modes (bench `test=workload`, `test=func_b`) |
+| throughput | 4 samples a clock | 4.000 (bench `test=workload`) | 4.000 (bench `test=workload`) |
+| core tree skew, each rate mode | at most 80 ps | 25.8 ps in both modes at SS, 24.0 ps at FF | 25.8 ps in both modes at SS, 24.0 ps at FF |
+| core tree insertion, each rate mode | at most 350 ps | 340.4 ps in mode A, 332.3 ps in mode B, at SS | 340.4 ps in mode A, 332.3 ps in mode B, at SS |
+| rate switch: shortest core clock phase | at least 500 ps | RTL 500.0 ps; routed netlist with SDF: high phase 499.9 ps at SS and 500.0 ps at FF in mode A (open) | RTL 500.0 ps; routed netlist with SDF: high phase 499.9 ps at SS and 500.0 ps at FF in mode A (open) |
+| rate switch: output back | within 64 cycles | at most 52 cycles on RTL, 51 on the routed netlist | at most 52 cycles on RTL, 51 on the routed netlist |
+| SLVT share | at most 32% of cells | 2.1% (1,459 of 69,065 cells) | 2.1% (1,459 of 69,065 cells) |
+| starting utilization | 53% | 52.7% of the core less the keep-out at the floorplan | 52.7% of the core less the keep-out at the floorplan |
+| static IR drop | 3% per rail | VDD 1.43%, VSS 2.16%, from the bump points | VDD 1.43%, VSS 2.16%, from the bump points |
+| size | about 50,000 placed cells, an estimate | 69,065 placed (65,745 at synthesis) with `TERMS` = 2 | 69,065 placed (65,745 at synthesis) with `TERMS` = 2. The background engine alone is about 41,000 cells and does not scale with `TERMS`. |
+| scan | eight chains, flushed | 5,688 flops in chains of 791, 792 and 146, all flushed | 5,688 flops in chains of 791, 792 and 146, all flushed |
+| DRC and LVS | clean | LVS passes; DRC no class beyond a stock block's; 0 router markers | LVS passes; DRC no class beyond a stock block's; 0 router markers |
+| PLL keep-out | no instance in it, only M6 and M7 across it | kept in the layout and in the abstract (floorplan check) | kept in the layout and in the abstract (floorplan check) |
 
-Where each mode of release 1.3 closed, by path class and interface, is in
+Where each mode of release 1.4 closed, by path class and interface, is in
 `doc/closure.rst`.
 
 ## What is closed and what is open
 
 Closed: the specification with the planned size by unit, the reference
-model, the full RTL, the testbench (twelve runs, all passing on RTL, 97.7%
-of lines and 95.9% of branches, mutants caught at 29 of 30 and 18 of 20, the
+model, the full RTL, the testbench (twelve runs, all passing on RTL and on
+both netlists, 97.7% of lines and 95.9% of branches, mutants caught at 29 of 30 and 18 of 20, the
 three left argued in the verification document, and two faults outside the
 draw caught by checks of their own), the
 converter's rate-switch sequence at the ports and its simulation in both
@@ -94,21 +100,16 @@ directions, the four-state reset simulation, the scan flush, the core tree
 within both budgets in both rate modes, setup and hold in all three modes at
 every corner, static IR drop, the crossings, equivalence, routing, DRC and
 LVS, the hand-off views with an abstract that leaves the PLL keep-out free,
-the integration notes and CI. For release 1.3 one uninterrupted
+the integration notes and CI. For release 1.4 one uninterrupted
 `make signoff` of the tagged commit, the flow and the ECO on its database,
 at `SIGNOFF PASS` with every project script run inside it.
 
 Open:
 
-- The testbench's two newest checks, a weight load during the averager's
-  pass and the tone-referenced words of a two-block set (both in
-  `test=gaps`), have run on RTL and on the synthesized netlist only
-  (`signoff run signoff/tsc.toml --only gatesim` on a development build).
-  Release 1.3's run passed the testbench without them on both netlists.
 - No run cuts a reference bin with the largest shift, since no bin part
   reaches 16,384, so that arm of the averager is not covered.
 - The core clock's high phase in mode A at the mux output misses 500 ps at
-  SS: 499.9 ps in release 1.3, 500.0 ps at FF (`signoff/pending`,
+  SS: 499.9 ps in releases 1.3 and 1.4, 500.0 ps at FF (`signoff/pending`,
   `switch_netlist`). The rise and fall of the path from `clk_a` still
   differ by about 0.1 ps at SS, and the smallest step that a change of
   size, threshold or pin order on that path gave was 0.1 ps or more; the
@@ -130,7 +131,7 @@ Open:
   calculation that `bank_load` starts has ended, so the bench covers the
   same hazard through the loop's own update instead.
 - The abstract's M6 and M7 rule was exercised only on test databases with
-  wires added over the keep-out. No wire of release 1.3 crosses it.
+  wires added over the keep-out. No wire of release 1.4 crosses it.
 - A converter that does not follow the switch sequence is not detected
   (review finding R14): no port reports the switch.
 - The antenna check finds nothing because the kit's technology file has no
@@ -172,7 +173,7 @@ supply checks of each mode, `signoff run --early` on the stitched database
 and the project's floorplan check, and it checks that the ECO's patch
 applies to the RTL and that the patched design file passes sign-off's
 design check. A clean clone with an empty HOME passed
-it in 8.4 minutes at commit `4e24604` (tag `v1.3`), beside the release
+it in 8.6 minutes at commit `b4c32e8` (tag `v1.4`), beside the release
 run's placement.
 
 Other targets:
@@ -196,7 +197,7 @@ Other targets:
 | `make eco-scan-flush`, `eco-reset-sim`, `eco-switch-sim` | the same simulations on the ECO's netlist and patched RTL |
 | `make picture` | the layout picture above, of the ECO |
 
-Hand-off views of release 1.3, written by `make eco` (which `make signoff`
+Hand-off views of release 1.4, written by `make eco` (which `make signoff`
 runs first) into `build/eco/views/` from the tagged commit:
 
 | view | file | written by |
